@@ -99,3 +99,8 @@ min = 32
 [[goal]]
 figure = "bench_hit_latency_cycles"
 max = 7
+
+# Outline frozen with the RTL: the 1.3:1 bounding box of the L at 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 56347
