@@ -43,6 +43,19 @@ foreach inst [$block getInsts] {
   }
 }
 
+# CLOCK PORTS
+# Each clock port drives one buffer at the pin and nothing else. The switch
+# legs' registers and gates then sit on a tree, and the buffer's delay
+# counts in the insertion delay. scan_clk already has the flow's input
+# buffer, which takes its SLVT twin here.
+foreach port {clk_hi clk_lo fab_clk} {
+  buffer_port $port BUFx4f_ASAP7_75t_SL
+}
+foreach iterm [[[$block findBTerm scan_clk] getNet] getITerms] {
+  set inst [$iterm getInst]
+  $inst swapMaster [$db findMaster [regsub {_L$} [[$inst getMaster] getName] _SL]]
+}
+
 # The placer pulls each test mux towards the registers that it clocks, up
 # to 100 um from the legs and the clock pins. They go back beside the
 # pins, and a root buffer at each mux output drives the way to the tree,

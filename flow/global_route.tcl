@@ -31,8 +31,13 @@ estimate_parasitics -global_routing
 # 26 ps of setup at the slow corner, 21 ps of hold at the fast corner (on
 # scan-in paths between leaves of the tree), and slews up to 20% over the
 # limit.
+# In run 10 the worst slews that sign-off found were on a lane's net of 88
+# loads behind one placement buffer, routed through its pins one after the
+# other, so that the pin vias add up to kilohms (115 ps of wire delay on
+# 11 fF of wire). A fanout limit of the flow's own splits such nets.
 set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*}]
 unset_case_analysis [get_ports {scan_en test_mode}]
+set_max_fanout 32 [current_design]
 repair_design -slew_margin 20 -cap_margin 20
 read_sdc $::env(SDC_FAST)
 global_route -start_incremental

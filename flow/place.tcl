@@ -43,6 +43,10 @@ repair_tie_fanout -separation 2 [lindex [get_lib_pins */TIEHIx1_ASAP7_75t_L/H] 0
 unset_case_analysis [get_ports {scan_en test_mode}]
 buffer_ports
 estimate_parasitics -placement
+
+# Nets of many loads are split at 32, since a daisy chain through their
+# pins collects the resistance of every pin via (see the global route).
+set_max_fanout 32 [current_design]
 repair_design
 read_sdc $::env(SDC_FAST)
 repair_timing -setup -repair_tns 100 -max_passes 20

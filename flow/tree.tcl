@@ -135,6 +135,32 @@ proc buffer_driver {net_name master_name buffer_name trunk_name} {
   $buffer setPlacementStatus PLACED
 }
 
+# Puts a buffer beside a clock port, driving all the port's former loads on
+# a net of its own, so that no register or gate hangs on the port itself.
+proc buffer_port {port_name master_name} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $port_name]
+  set net [$bterm getNet]
+  set buffer_name ${port_name}_port_buffer
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $buffer_name]
+  set buffered [odb::dbNet_create $block ${buffer_name}_net]
+  $buffered setSigType CLOCK
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $buffered
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffered
+  [$buffer findITerm VDD] connect [$block findNet VDD]
+  [$buffer findITerm VSS] connect [$block findNet VSS]
+  set core [$block getCoreArea]
+  lassign [centre [$bterm getBBox]] x y
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+
 # Moves an instance to a point in microns, for the legalizer to settle.
 proc move_to {name x y} {
   set inst [[ord::get_db_block] findInst $name]
