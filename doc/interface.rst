@@ -361,9 +361,60 @@ Fabric reset alone
 * The fabric registers return to their reset values. RATE reads 0, but no rate
   change starts, so ``rate_current`` may differ from RATE until it is written.
 * The lines being filled or written back are lost. The core side invalidates
-  them, sets ``fabric_lost``, completes a flush and reissues the fill for every
-  beat that waits on one. Beats that hit go on throughout.
+  them, raises ``fabric_lost``, completes a flush and reissues the fill for
+  every beat that waits on one. Beats that hit go on throughout.
 * ``fabric_ready`` shows when the fabric side is running again.
+
+A fabric reset raises ``fabric_lost`` exactly twice when it begins after
+STATUS has shown ``core_ready`` and ``fabric_ready`` for at least 4
+``fab_clk`` cycles and holds ``fab_rst_n`` low for at least 5 ``fab_clk``
+cycles:
+
+1. The core raises the first while the reset is on, when it sees the fabric
+   side stop. It is set in EVENTS from the second ``fab_clk`` cycle after the
+   reset ends.
+2. The flush that the core then asks for reaches the fabric side before its
+   reset ends. The fabric side cannot tell it from a flush asked before the
+   reset, so it completes it but stays stopped. The core raises the second
+   ``fabric_lost`` when that flush ends without ``fabric_ready`` and asks for
+   another flush, after which ``fabric_ready`` rises. The second event is set
+   in EVENTS no earlier than 20 ``fab_clk`` cycles after the reset ends and
+   before ``fabric_ready`` rises.
+
+A shorter reset raises ``fabric_lost`` once or twice. During the recovery
+from a core reset or from an earlier fabric reset, the count is not fixed.
+Software that clears ``fabric_lost`` before ``fabric_ready`` rises must expect
+it to be set again.
+
+Events around a fabric reset
+
+EVENTS and IRQ_EN are fabric registers, so the reset clears them and ``irq``
+falls. The core's events (``illegal_process``, ``illegal_op``, ``fabric_lost``
+and ``release_done``) cross to the fabric side. Where such an event lands
+depends on the time from the ``core_clk`` edge that raised it to the fall of
+``fab_rst_n``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - event raised
+     - EVENTS
+   * - during the reset, or less than 2 ``fab_clk`` cycles (2.5 ns) before
+       ``fab_rst_n`` falls
+     - set once, from the second ``fab_clk`` cycle after the reset ends
+   * - 2 to 7 ``fab_clk`` cycles before
+     - set before the reset and cleared by it, set once after the reset, or
+       lost
+   * - more than 7 ``fab_clk`` cycles (8.75 ns) before
+     - set before the reset, cleared by it and not set again
+
+The edge that raises ``release_done`` is the one at which ``sch_ready`` rises
+at the end of the walk, unless a rate change holds the scheduler port. In the
+middle row an event is lost when the fabric side takes it on the last
+``fab_clk`` edge before the reset, so that it would have been set in EVENTS on
+the edge at which the reset clears the register. Software that waits for
+``release_done`` across a fabric reset reads ``release_busy`` in STATUS once
+``fabric_ready`` is set.
 
 Where requests meet
 -------------------
@@ -393,5 +444,7 @@ Where requests meet
      - data used as returned, ``axi_error`` set
    * - fabric reset with fills open
      - see above; hits go on, misses wait for the reissued fill
+   * - core event and fabric reset
+     - set in EVENTS before or after the reset, or lost, by the time between them (see above)
    * - core reset with bursts open
      - see above; the bursts complete, their data is discarded

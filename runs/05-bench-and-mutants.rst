@@ -29,14 +29,12 @@ each since the follow-up below. Mutant 6 was first read as the
      - test now
    * - 6
      - reset value of bit 3 (``release_done``) of ``u_cfg_bridge.event_seen_q``
-     - Not caught. While the fabric domain is in reset the core side sees the
-       event as acknowledged. An event raised during the reset waits on the
-       core side and arrives afterwards with or without the mutant, which
-       ``test=reset_fab`` now checks with a RELEASE walk inside a 240-cycle
-       fabric reset. By our reading of the RTL, only an event that is already
-       crossing when the reset begins is dropped, where the RTL sends it
-       again. The interface lets a fabric reset clear EVENTS, so no test
-       written from it can require that event.
+     - Caught by ``test=reset_fab`` since the interface settles events around
+       a fabric reset (last section). While the fabric domain is in reset the
+       core side sees the event as acknowledged, so a ``release_done`` that is
+       still crossing when the reset begins is dropped, where the RTL sends it
+       again after the reset. An event raised during the reset waits on the
+       core side and arrives afterwards with or without the mutant.
    * - 8
      - ``block_set == s2_set`` stuck at 0, which removes the block of S2
        beats while a victim is chosen
@@ -53,13 +51,12 @@ each since the follow-up below. Mutant 6 was first read as the
        while the next fill's beats are offered.
    * - 107
      - ``u_axi_master.stale_q`` stuck at 0
-     - Not caught. A fabric reset released while a flush request is up then
-       takes one flush round instead of two, so ``fabric_ready`` rises a round
-       earlier and ``fabric_lost`` is raised once instead of twice. The core
-       asks for a flush only after its own reset or after it has seen the
-       lost fabric, so by our reading the single round loses no fill or beat.
-       The interface sets neither the number of ``fabric_lost`` events nor when
-       ``fabric_ready`` rises, and the mutant passes all twelve runs.
+     - Caught by ``test=reset_fab``. A fabric reset released while a flush
+       request is up then takes one flush round instead of two, so
+       ``fabric_ready`` rises a round earlier and ``fabric_lost`` is raised
+       once instead of twice. The interface now sets the count at two for a
+       reset from a running block. By our reading the single round loses no
+       fill or beat.
    * - 109
      - load condition of ``u_line_engine.walk_owner`` inverted
      - Not caught, and no input can catch it. ``walk_owner`` then loads in
@@ -67,7 +64,9 @@ each since the follow-up below. Mutant 6 was first read as the
        ``STEP_WALK_WRITE``, which always follows a ``STEP_WALK_READ`` in which
        it loads ``walk_process``, and ``sch_ready`` stays low from the RELEASE
        message to the end of its walk, so ``walk_process`` does not move. The
-       tool's proof did not finish in its time.
+       tool's proof did not finish in its time, so the tool still counts it
+       as a survivor. Our own proof on the line engine and the scheduler port
+       completes (last section).
 
 The crowded-bank pattern (six beats of a window in one bank) runs at 22.61
 LLRs a cycle, because a single-port bank needs a read and a write for each
@@ -259,6 +258,142 @@ mutant 20                    survives                 caught by ``test=misses``
 The survivors are 6, 107 and 109 of the table above, and the bench still has
 twelve runs.
 
+Events around a fabric reset and mutant 109
+-------------------------------------------
+
+This pass runs on the frozen RTL (commit 0206cbe, unchanged at 14d4f0e) with
+the bench and interface of 14d4f0e plus the changes below. Mutants 6 and 107
+survived because the interface left two points open, so we read the RTL for
+both, checked the reading with a sweep, and wrote the result into
+*Issoudun-HSB interface*, section Resets (fabric reset alone), and into the
+reference model.
+
+The sweep was a scratch run of our own Verilator build of the bench, with the
+core on ``clk_hi`` and then again on ``clk_lo``. On ``clk_hi``:
+
+* A RELEASE walk of an empty process, then ``fab_rst_n`` falling 0 to 10 ns
+  after ``sch_ready`` rises at the walk's end, in 0.25 ns steps. Up to 3.5 ns
+  ``release_done`` was set once after the reset, and from 5.75 ns ``irq``
+  showed it before the reset and it was not set again. Between them it was
+  lost at 6 of the 8 steps (3.75, 4.0, 4.5, 4.75, 5.0 and 5.5 ns), set after
+  the reset at 4.25 ns and before it at 5.25 ns. Where it was lost, the
+  fabric side had taken it into ``event_seen_q`` on the last edge before the
+  reset, the reset held ``events_q`` at zero on the next edge, and the core
+  saw the acknowledge and dropped the request. With mutant 6 the event was
+  lost at every step up to 5.0 ns.
+* ``fab_rst_n`` low for 0.5 to 10.5 ns in 0.25 ns steps, from a running
+  block. The RTL raised ``fabric_lost`` once up to 1.0 ns and twice from
+  1.25 ns. The flush asked during the reset reaches the fabric side while
+  ``stale_q`` is still set, so that flush leaves the fabric side stopped and
+  the core raises ``fabric_lost`` again about 44 ns after ``fab_rst_n`` rises.
+  With mutant 107 every reset raised it once.
+
+On ``clk_lo`` the event was set after the reset up to 4.5 ns, lost at 4.75 to
+5.5 ns and at 6.25 ns, and set before the reset at 5.75 and 6.0 ns and from
+6.5 ns. ``fabric_lost`` was raised twice from 2.5 ns low (and at 1.75 ns), once
+below that, with the second about 52 ns after ``fab_rst_n`` rose. Mutant 6 lost
+the event at every step up to 5.5 ns and at 6.25 ns.
+
+The interface takes both points as the RTL behaves. An event raised less than
+2 ``fab_clk`` cycles before ``fab_rst_n`` falls, or during the reset, is set
+once after the reset. One raised more than 7 cycles before is set before the
+reset and not again. In between it may also be lost. A reset from a block that
+has been running for 4 cycles and that holds ``fab_rst_n`` low for at least 5
+cycles raises ``fabric_lost`` exactly twice. The bounds are derived from the
+synchronizer depths for either core clock, and both sweeps fall inside them. We report the lost event as a
+weakness and did not change the RTL.
+
+The reference model gives where a core event lands
+(``core_event_at_fabric_reset``) and the count (``fabric_lost_events``), and
+``test=reset_fab`` checks both:
+
+* After fourteen of its fabric resets (with writebacks open, the six with
+  fills open, the one with a write command waiting and the six below) the
+  bench reads EVENTS once the reset has ended, expects ``fabric_lost`` and
+  clears it, waits for ``fabric_ready``, expects it a second time and clears
+  it, and checks that no third one follows within 40 cycles.
+* Six RELEASE walks end before a fabric reset. With ``fab_rst_n`` falling
+  0.1, 0.7, 1.3, 1.9 and 2.4 ns after ``sch_ready`` rises, ``irq`` must be low
+  before the reset and ``release_done`` set after it. At 9.5 ns ``irq`` must
+  be high before the reset and ``release_done`` clear after it.
+
+The run ends at 12 us instead of 11 us. The twelve runs took 13.7 s together
+in the bench check below, against 11.8 s before (both runs on a loaded
+machine).
+
+To see the new checks fail, the scratch copy of the RTL had each mutation
+behind a plusarg. The same build of the bench, which differs from the
+committed one only in the probe run of the sweep, gave for
+``+test=reset_fab``::
+
+   RTL         BENCH PASS
+   mutant 6    BENCH FAIL: 5 errors
+               [10856.912 ns] ERROR: release_done of a walk that ended 0.1 ns before a fabric reset was lost
+   mutant 107  BENCH FAIL: 14 errors
+               [2919.412 ns] ERROR: second fabric_lost not set when fabric_ready rose, reset with writebacks open
+
+Mutant 6 failed at all five leads up to 2.4 ns. Mutant 107 failed after each
+of the fourteen resets that the count is checked for.
+
+Mutant 109 by proof
+~~~~~~~~~~~~~~~~~~~
+
+``tests/walk_owner/prove.sh DIR`` checks the mutant on the line engine alone.
+It builds a miter of ``hsb_line_engine`` and a copy with the load condition of
+``walk_owner`` inverted, both driven by one ``hsb_sched_port``. The port takes
+``walk_ready``, ``walk_done``, ``prefetch_done`` and ``core_init_done`` from
+the unchanged engine, as in ``hsb``, and every other input of the three
+modules is free in every cycle, which only widens what is proved. Every flop
+starts at zero, as in the tool's proof, undefined bits are tied to zero in
+both copies, and the engine's own assertion is dropped. Yosys writes the
+miter as an AIGER file, ABC's signal correspondence merges the flops that
+agree in both copies (2016 down to 539), and PDR proves that the outputs never
+differ. The same script refutes a control change that loads ``walk_owner`` in
+the write step instead, so the check is seen to fail::
+
+   Invariant F[5] : 52 clauses with 0 flops (out of 539) (cex = 0, ave = 12.20)
+   Verification of invariant with 52 clauses was successful.  Time =     0.01 sec
+   Property proved.  Time =     0.34 sec
+   Output 0 of miter "control" was asserted in frame 69.  Time =     2.62 sec
+   walk_owner: PASS
+
+The script takes 15 s. It needs only the sources, Yosys with ``read_slang``
+and ``yosys-abc``, and writes into DIR (default ``build/walk_owner``). The
+proof agrees with the reading in the table: ``walk_owner`` is read only
+through ``walk_mask`` in ``STEP_WALK_WRITE``, which always follows a
+``STEP_WALK_READ`` in which the mutant loads ``walk_process``, and the
+scheduler port holds ``message_process`` from the RELEASE message to the end
+of the walk. The tool's own proof, on the whole block with a 20 s limit, still
+does not finish, so sign-off counts 109 as a survivor.
+
+``signoff run signoff/hsb.toml --only lock,design,bench,mutants --out DIR -j 6``
+on 14d4f0e and on 14d4f0e with this pass::
+
+   before  PASS  bench        18 of 18 items passed, 332 s
+           PASS  mutants      2 of 2 items passed, 619 s
+                   note: survivor 6 (all): rtl/hsb_cfg_bridge.sv:160: bit 3 of a constant inverted in 'if (!f_rst_n) begin', in the logic of u_cfg_bridge.event_seen_q (Yosys's $mux, pin A, bit 3 of 4)
+                   note: survivor 107 (control): rtl/hsb_axi_master.sv:344: u_axi_master.stale_q stuck at 0 in '!stale_q', in the logic of u_axi_master.stopped_q
+                   note: survivor 109 (control): rtl/hsb_line_engine.sv:508: '(step == STEP_IDLE) && walk_start' inverted as the condition of 'walk_owner <= walk_process;', in the logic of u_line_engine.walk_owner
+   after   PASS  bench        18 of 18 items passed, 340 s
+           PASS  mutants      2 of 2 items passed, 603 s
+                   note: survivor 109 (control): rtl/hsb_line_engine.sv:508: '(step == STEP_IDLE) && walk_start' inverted as the condition of 'walk_owner <= walk_process;', in the logic of u_line_engine.walk_owner
+
+Lock and design passed in both. In ``mutants.csv`` mutants 6 and 107 are now
+caught by ``test=reset_fab``.
+
+============================ ======================== =========================
+                             14d4f0e                  with this pass
+============================ ======================== =========================
+mutants, all modules         29 of 30                 30 of 30
+mutants, control logic       18 of 20                 19 of 20
+mutant 6                     survives                 caught by ``test=reset_fab``
+mutant 107                   survives                 caught by ``test=reset_fab``
+mutant 109                   survives                 survives, proved by ``tests/walk_owner``
+bench run time, 12 runs      11.8 s                   13.7 s
+============================ ======================== =========================
+
+Coverage and the gate-level runs were not repeated on this bench.
+
 Known weaknesses
 ----------------
 
@@ -266,8 +401,17 @@ Known weaknesses
   accepted before the read of its process's PREFETCH goes out on AXI. The
   RELEASE in ``test=model_cases`` is therefore sent after that read, and the
   earlier order is not tested. The model is unchanged.
-* The interface does not say whether an event raised just before a fabric
-  reset survives it (mutant 6), nor how many ``fabric_lost`` events one
-  fabric reset raises (mutant 107). Software that waits for
-  ``release_done`` across a fabric reset may wait for an event that the
-  reset cleared.
+* The RTL loses a core event that the fabric side takes on the last
+  ``fab_clk`` edge before a fabric reset (last section). The interface
+  allows it, and no test can require that event. Software that waits for
+  ``release_done`` across a fabric reset must read ``release_busy`` instead.
+* The count of ``fabric_lost`` events is checked only for resets that begin
+  from a running block and hold ``fab_rst_n`` low for at least five cycles.
+  The interface leaves it open after a core reset or during the recovery
+  from an earlier fabric reset.
+* The event windows are checked in the bench for ``release_done`` alone, with
+  the core on ``clk_hi``. The other core events share the crossing, and
+  ``clk_lo`` was covered only by the scratch sweep.
+* Mutant 109 stays a survivor in the tool's count, because the tool's own
+  proof on the whole block does not finish. The proof in
+  ``tests/walk_owner`` is not part of sign-off.

@@ -67,6 +67,7 @@ step clock_switch bash tests/clock_switch/run.sh
 step clock_switch_fault expect_fail bash tests/clock_switch/run.sh --no-disable-wait
 step fourstate bash scripts/fourstate.sh
 step fourstate_fault expect_fail bash scripts/fourstate.sh -DFOURSTATE_SKIP_RESET
+step walk_owner bash tests/walk_owner/prove.sh build/walk_owner
 
 # CONSTRAINTS AND TAPS ON THE PLACED DATABASE
 if [ -f "$placed" ] && [[ " ${results[*]} " == *" PASS place "* ]]; then

@@ -20,6 +20,11 @@ package hsb_ref_model;
   localparam int CHECK_WRITE = 0;
   localparam int CHECK_READ = 1;
 
+  // WHERE A CORE EVENT LANDS AROUND A FABRIC RESET
+  localparam int EVENT_AFTER_RESET = 0;    // set once, after the reset ends
+  localparam int EVENT_BEFORE_RESET = 1;   // set before the reset, which clears it, and not again
+  localparam int EVENT_EITHER = 2;         // one of the two, or lost
+
   typedef struct {
     longint seq;
     int process;
@@ -550,6 +555,20 @@ package hsb_ref_model;
           open_write[open_lines[k]] = 1'b1;
         end
       end
+    endfunction
+
+    // EVENTS ACROSS A FABRIC RESET
+    // raised_ps is the core_clk edge that raised a core event, reset_ps the fall of fab_rst_n.
+    function int core_event_at_fabric_reset(longint raised_ps, longint reset_ps, longint fab_period_ps);
+      if (reset_ps - raised_ps < 2 * fab_period_ps) return EVENT_AFTER_RESET;
+      if (reset_ps - raised_ps > 7 * fab_period_ps) return EVENT_BEFORE_RESET;
+      return EVENT_EITHER;
+    endfunction
+
+    // Returns 0 where the count is not fixed.
+    function int fabric_lost_events(longint low_ps, longint running_ps, longint fab_period_ps);
+      if (running_ps >= 4 * fab_period_ps && low_ps >= 5 * fab_period_ps) return 2;
+      return 0;
     endfunction
 
     function void finish_checks();

@@ -687,8 +687,21 @@ module hsb_tb;
     if (!error) fail($sformatf("AHB %s of %03h size %0d got OKAY, expected ERROR", write ? "write" : "read", address, size));
   endtask
 
+  // Start of the span in which STATUS has shown core_ready and fabric_ready, -1 after a reset.
+  // With the times of the last resets it gives the count of fabric_lost events a fabric reset raises.
+  longint running_since_ps = -1;
+  longint fabric_fall_ps = 0;
+  longint fabric_rise_ps = 0;
+  longint core_rise_ps = 0;
+  longint fabric_running_ps = 0;
+
   task automatic read_status(output logic [31:0] status);
+    longint sampled;
+    sampled = now_ps();
     reg_read(REG_STATUS, status);
+    if (status[STATUS_CORE_READY] && status[STATUS_FABRIC_READY] && running_since_ps < 0 &&
+        core_rst_n && fab_rst_n && sampled > fabric_rise_ps && sampled > core_rise_ps)
+      running_since_ps = now_ps();
   endtask
 
   task automatic wait_status(input int bit_index, input bit value, input int max_polls, input string what);
@@ -813,6 +826,7 @@ module hsb_tb;
       #(phase_ns);
     end
     core_rst_n = 1'b0;
+    running_since_ps = -1;
     if (trace) $display("[%0t] core reset", $realtime);
     core_resetting = 1'b1;
     core_flush(1'b1);
@@ -825,6 +839,7 @@ module hsb_tb;
     #(hi_period / 4.0);
     core_reset_watch = 1'b0;
     core_rst_n = 1'b1;
+    core_rise_ps = now_ps();
     core_resetting = 1'b0;
   endtask
 
@@ -849,7 +864,14 @@ module hsb_tb;
       @(posedge fab_clk);
       #(phase_ns);
     end
+    fabric_reset_now(hold_cycles);
+  endtask
+
+  task automatic fabric_reset_now(input int hold_cycles);
     fab_rst_n = 1'b0;
+    fabric_fall_ps = now_ps();
+    fabric_running_ps = running_since_ps < 0 ? 0 : fabric_fall_ps - running_since_ps;
+    running_since_ps = -1;
     if (trace) $display("[%0t] fabric reset", $realtime);
     fab_cycles(2);
     #(fab_period / 8.0);
@@ -859,6 +881,36 @@ module hsb_tb;
     #(fab_period / 4.0);
     fab_reset_watch = 1'b0;
     fab_rst_n = 1'b1;
+    fabric_rise_ps = now_ps();
+  endtask
+
+  function automatic longint fab_ps();
+    return longint'(fab_period * 1000.0);
+  endfunction
+
+  // A reset from a running block raises fabric_lost twice: once in the reset, set in EVENTS as the
+  // reset ends, and once when the first flush after it ends, before fabric_ready rises. Each is
+  // cleared as it is seen. Where the count is not fixed, one is waited for.
+  task automatic expect_fabric_lost_events(input string what);
+    logic [31:0] events;
+    int count;
+    count = hsb_ref_model::model.fabric_lost_events(fabric_rise_ps - fabric_fall_ps, fabric_running_ps, fab_ps());
+    while (now_ps() < fabric_rise_ps + 5 * fab_ps()) @(posedge fab_clk);
+    if (count == 0) begin
+      wait_status(STATUS_FABRIC_READY, 1'b1, 200, {"fabric_ready, ", what});
+      expect_event(EVENT_FABRIC_LOST, {"fabric_lost, ", what});
+      return;
+    end
+    reg_read(REG_EVENTS, events);
+    if (!events[EVENT_FABRIC_LOST]) fail({"first fabric_lost not set as the fabric reset ended, ", what});
+    reg_write(REG_EVENTS, 32'(1) << EVENT_FABRIC_LOST);
+    wait_status(STATUS_FABRIC_READY, 1'b1, 200, {"fabric_ready, ", what});
+    reg_read(REG_EVENTS, events);
+    if (!events[EVENT_FABRIC_LOST]) fail({"second fabric_lost not set when fabric_ready rose, ", what});
+    reg_write(REG_EVENTS, 32'(1) << EVENT_FABRIC_LOST);
+    fab_cycles(40);
+    reg_read(REG_EVENTS, events);
+    if (events[EVENT_FABRIC_LOST]) fail({"third fabric_lost after one fabric reset, ", what});
   endtask
 
   // the AHB master places it in the first cycle after the block's fabric reset ends
@@ -1354,8 +1406,7 @@ module hsb_tb;
     pulse_fabric_reset(8);
     if (departures == departed_before) fail("no decoder beat while the fabric domain was in reset");
     first_access_after_fabric_reset();
-    wait_status(STATUS_FABRIC_READY, 1'b1, 200, "fabric_ready after fabric reset");
-    expect_event(EVENT_FABRIC_LOST, "fabric_lost");
+    expect_fabric_lost_events("reset with writebacks open");
     reg_expect(REG_RATE, 32'h0, 32'h1);
     reg_expect(REG_IRQ_EN, 32'h0, 32'h3F);
     wait_idle(30000, "hits across the fabric reset");
@@ -1377,11 +1428,10 @@ module hsb_tb;
       pulse_fabric_reset(6);
       if (k == 0) first_access_after_fabric_reset();
       else fab_cycles(6);
-      wait_status(STATUS_FABRIC_READY, 1'b1, 200, "fabric_ready");
+      expect_fabric_lost_events($sformatf("reset %0d with fills open", k));
       wait_idle(30000, "miss across the fabric reset");
       if (count_lines(memory.ar_lines, line) < 2 && k < 3)
         fail($sformatf("fill of line %07h was not reissued after the fabric reset", line));
-      expect_event(EVENT_FABRIC_LOST, "fabric_lost");
     end
     memory.read_latency_min = 2;
     memory.read_latency_max = 12;
@@ -1395,6 +1445,7 @@ module hsb_tb;
     wait_idle(40000, "traffic after the fabric reset");
     fabric_reset_at_write_command();
     release_in_fabric_reset();
+    release_before_fabric_reset();
     $display("fabric reset run: %0d refills replaced a lost line, %0d of them with an older value",
              hsb_ref_model::model.refills_adopted, hsb_ref_model::model.lines_lost_older);
   endtask
@@ -1420,6 +1471,47 @@ module hsb_tb;
     wait_idle(10000, "initial transmission after the release");
   endtask
 
+  // Each RELEASE walk ends a set time before a fabric reset begins, taken from the rise of sch_ready
+  // in the cycle that raises release_done. Up to two fab_clk cycles before, the event is still
+  // crossing and must reach EVENTS after the reset. From seven cycles before, irq shows it before
+  // the reset, which clears it for good.
+  task automatic release_before_fabric_reset();
+    real lead_ns [6] = '{0.1, 0.7, 1.3, 1.9, 2.4, 9.5};
+    setup_process(9, 32'h320000, 16'h0300);
+    wait_messages();
+    foreach (lead_ns[k]) begin
+      longint taken;
+      longint raised;
+      int place;
+      logic [31:0] events;
+      wait_status(STATUS_FABRIC_READY, 1'b1, 200, "fabric_ready before a release");
+      reg_write(REG_EVENTS, 32'h3F);
+      reg_write(REG_IRQ_EN, 32'h20);
+      taken = sch_accepted;
+      sch_queue.push_back(message_release(9));
+      while (sch_accepted == taken) @(posedge clk_hi);
+      @(posedge sch_ready);
+      raised = now_ps();
+      #(lead_ns[k]);
+      place = hsb_ref_model::model.core_event_at_fabric_reset(raised, now_ps(), fab_ps());
+      if (place == hsb_ref_model::EVENT_AFTER_RESET && irq !== 1'b0)
+        fail($sformatf("release_done shown %0.1f ns after the walk ended, before it can have crossed", lead_ns[k]));
+      if (place == hsb_ref_model::EVENT_BEFORE_RESET && irq !== 1'b1)
+        fail($sformatf("release_done not shown %0.1f ns after the walk ended", lead_ns[k]));
+      fabric_reset_now(6);
+      hsb_ref_model::model.release_done();
+      first_access_after_fabric_reset();
+      reg_read(REG_EVENTS, events);
+      if (place == hsb_ref_model::EVENT_AFTER_RESET && !events[EVENT_RELEASE_DONE])
+        fail($sformatf("release_done of a walk that ended %0.1f ns before a fabric reset was lost", lead_ns[k]));
+      if (place == hsb_ref_model::EVENT_BEFORE_RESET && events[EVENT_RELEASE_DONE])
+        fail($sformatf("release_done shown again after a fabric reset %0.1f ns after the walk", lead_ns[k]));
+      reg_write(REG_EVENTS, 32'h20);
+      expect_fabric_lost_events($sformatf("reset %0.1f ns after a release walk", lead_ns[k]));
+      reg_expect(REG_EVENTS, 32'h0, 32'h20);
+    end
+  endtask
+
   // AW is held off, so the command queue fills behind the second writeback. The clean fill between
   // the second and the third eviction leaves the fourth eviction waiting with its write command,
   // not its fill, when the fabric resets. Processes 0 to 3 own line j of set j, process 4 intrudes.
@@ -1443,8 +1535,7 @@ module hsb_tb;
       fail($sformatf("%0d write bursts started with AW held off, expected 1", memory.aw_starts - aw_before));
     pulse_fabric_reset(3);
     memory_defaults();
-    wait_status(STATUS_FABRIC_READY, 1'b1, 200, "fabric_ready after a reset with a write command waiting");
-    expect_event(EVENT_FABRIC_LOST, "fabric_lost with a write command waiting");
+    expect_fabric_lost_events("reset with a write command waiting");
     for (int j = 1; j <= 5; j++) begin
       for (int k = 0; k <= 4; k++) source.send_range(k, 8 * j, 8, 1'b0);
     end
@@ -2002,6 +2093,7 @@ module hsb_tb;
     memory_defaults();
     core_rst_n = 1'b0;
     fab_rst_n = 1'b0;
+    running_since_ps = -1;
     core_resetting = 1'b1;
     core_flush(1'b1);
     hi_cycles(3);
@@ -2014,10 +2106,12 @@ module hsb_tb;
     #(fab_period / 4.0);
     fab_reset_watch = 1'b0;
     fab_rst_n = 1'b1;
+    fabric_rise_ps = now_ps();
     @(posedge clk_hi);
     #(hi_period / 4.0);
     core_reset_watch = 1'b0;
     core_rst_n = 1'b1;
+    core_rise_ps = now_ps();
     core_resetting = 1'b0;
     fab_cycles(6);
     wait_core_ready(400);

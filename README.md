@@ -48,7 +48,7 @@ review or a failing test.
 | static IR drop per rail | 3% | 4.16% VDD, 4.52% VSS, at the tag arrays, feed points at 24 and 29 bump sites; misses | runs/10 |
 | scan chains | 16 | 16, shifted clean by `scripts/scan_shift.sh` on the final database | runs/10 |
 | coverage | 90% of lines and of branches | 100% of lines (1,181), 99.8% of branches (527 of 528) | runs/05 |
-| mutants caught | 26 of 30, 14 of 20 in control logic | 29 of 30, 18 of 20 | runs/05 |
+| mutants caught | 26 of 30, 14 of 20 in control logic | 30 of 30, 19 of 20; 109 survives in sign-off and is proved equivalent by `tests/walk_owner/prove.sh` | runs/05 |
 | sign-off | SIGNOFF PASS | SIGNOFF FAIL on run 10: 24 checks pass; ir, drc, slack, clocks and electrical open (the misses above); record failed on its pending row, since removed | runs/10 |
 
 Figures that involve the SRAM macros rest on their typical-only timing views
@@ -89,6 +89,7 @@ Verilator, Icarus Verilog, KLayout, and `rumur` for the models.
 | `make model` | Murphi models (outside CI) |
 | `tests/clock_switch/run.sh` | the clock switch bench |
 | `scripts/fourstate.sh` | four-state Icarus run after reset |
+| `bash tests/walk_owner/prove.sh [dir]` | equivalence proof of the line engine against mutant 109, with a wrong change that must be refuted |
 
 `build/` may be a link to a folder elsewhere. Each flow stage is redone only
 when the content of its inputs changes.
