@@ -31,13 +31,13 @@ estimate_parasitics -global_routing
 # 26 ps of setup at the slow corner, 21 ps of hold at the fast corner (on
 # scan-in paths between leaves of the tree), and slews up to 20% over the
 # limit.
-# In run 10 the worst slews that sign-off found were on a lane's net of 88
-# loads behind one placement buffer, routed through its pins one after the
-# other, so that the pin vias add up to kilohms (115 ps of wire delay on
-# 11 fF of wire). A fanout limit of the flow's own splits such nets.
+# Placement splits nets at 32 loads, since in run 10 a lane's net of 88
+# loads, routed through its pins one after the other, collected 115 ps of
+# wire delay on 11 fF of wire from the pin vias. The limit is not set again
+# here: on run 12's routes it buffered 27 nets on critical paths and took
+# setup from -31 to -164 ps ahead of the repair.
 set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*}]
 unset_case_analysis [get_ports {scan_en test_mode}]
-set_max_fanout 32 [current_design]
 repair_design -slew_margin 20 -cap_margin 20
 read_sdc $::env(SDC_FAST)
 global_route -start_incremental
