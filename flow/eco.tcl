@@ -5,15 +5,21 @@ set mode $::env(ECO_MODE)
 set block [ord::get_db_block]
 
 # PARASITICS
-# Extracted once from the routed database, in the first mode. The later
-# modes read the same SPEF, in which the nets of the cells that an earlier
-# mode added have no parasitics but their pins' load.
+# Extracted once from the routed database, in a session of its own that
+# writes no database. The extractor re-encodes every wire that it reads,
+# and on a database written after it the router found 1.5 million markers
+# on the kept wires at 30% of its first pass (run 10's ECO). The modes read
+# the same SPEF, in which the nets of the cells that an earlier mode added
+# have no parasitics but their pins' load.
 set spef $::env(RESULTS_DIR)/5_2_route.spef
-if {![file exists $spef] || [file mtime $spef] < [file mtime $::env(RESULTS_DIR)/5_2_route.odb]} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  file delete hsb.totCap
-  write_spef $spef
+if {$mode eq "extract"} {
+  if {![file exists $spef] || [file mtime $spef] < [file mtime $::env(RESULTS_DIR)/5_2_route.odb]} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    file delete hsb.totCap
+    write_spef $spef
+  }
+  exit
 }
 foreach corner {slow fast} {
   read_spef -corner $corner $spef
@@ -44,13 +50,33 @@ proc slack_line {mode} {
 }
 puts "before: [slack_line $mode]"
 
+# Nets that an earlier mode left without wires
+set unwired [dict create]
+foreach net [$block getNets] {
+  if {[$net getWire] eq "NULL"} {
+    dict set unwired [$net getName] 1
+  }
+}
+
 # REPAIR
-# Cells are recorded first, so that the changes can be counted.
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+# Cells and their pins' nets are recorded first, so that the changes can be
+# counted and the nets that they touch listed for routing.
+proc pin_nets {inst} {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL"} {
+      lappend pins [[$iterm getMTerm] getName] [$net getName]
+    }
+  }
+  return $pins
 }
 remove_fillers
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] \
+    [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] [pin_nets $inst]]
+}
 global_route -start_incremental
 if {$mode eq "fast"} {
   unset_case_analysis [get_ports {scan_en test_mode}]
@@ -76,28 +102,76 @@ foreach inst $locked {
 }
 
 # CHANGES
-# A change of threshold flavor keeps the footprint and the pins, so it
-# keeps its wires. Every other new, resized or moved cell is counted for
-# the routing session that follows the last mode.
+# A change of threshold flavor keeps the footprint and the pins, so it is
+# not counted as a changed cell. Every other new, resized or moved cell is
+# counted, and the nets on its pins are listed for the routing session that
+# follows the last mode, as are nets moved to other pins.
 proc footprint {master_name} {
   return [regsub {_ASAP7_75t_S?L$} $master_name {}]
 }
 set changed 0
+set touched [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
+  set pins [pin_nets $inst]
   if {[dict exists $before $name]} {
-    lassign [dict get $before $name] master location
-    if {[footprint $master] eq [footprint [[$inst getMaster] getName]] && $location eq [$inst getLocation]} {
+    lassign [dict get $before $name] master location orient old_pins
+    dict unset before $name
+    if {[footprint $master] eq [footprint [[$inst getMaster] getName]] && $location eq [$inst getLocation] &&
+        $orient eq [$inst getOrient]} {
+      foreach {pin net} $pins {
+        if {![dict exists $old_pins $pin] || [dict get $old_pins $pin] ne $net} {
+          dict set touched $net 1
+        }
+      }
+      foreach {pin net} $old_pins {
+        if {![dict exists $pins $pin] || [dict get $pins $pin] ne $net} {
+          dict set touched $net 1
+        }
+      }
       continue
     }
   }
   incr changed
+  foreach {pin net} $pins {
+    dict set touched $net 1
+  }
+}
+foreach name [dict keys $before] {
+  foreach {pin net} [lindex [dict get $before $name] 3] {
+    dict set touched $net 1
+  }
 }
 global_route -end_incremental
 puts "after: [slack_line $mode]"
 puts "eco $mode: $changed cells new, resized or moved"
 set log [open $::env(RESULTS_DIR)/5_3_eco_changes.txt [expr {$mode eq "fast" ? "w" : "a"}]]
 puts $log "$mode $changed"
+close $log
+
+# TOUCHED NETS
+# The incremental global route removes the wires of every net that it saw
+# change, so a net that has lost its wires in this mode is listed as well.
+set nets {}
+set unwired_only 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {[dict exists $touched $name]} {
+    lappend nets $name
+  } elseif {[$net getWire] eq "NULL" && ![dict exists $unwired $name] &&
+            [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    lappend nets $name
+    incr unwired_only
+  }
+}
+puts "eco $mode: [llength $nets] nets touched, $unwired_only of them only by losing their wires"
+set log [open $::env(RESULTS_DIR)/5_3_eco_nets.txt [expr {$mode eq "fast" ? "w" : "a"}]]
+foreach name $nets {
+  puts $log "$mode $name"
+}
 close $log
 
 write_db $::env(RESULTS_DIR)/$::env(ECO_TO).odb

@@ -166,18 +166,29 @@ $(RESULTS)/5_2_route.odb: $(RESULTS)/5_1_grt.odb $(STAMPS)/route.hash
 	$(call openroad_stage,detail_route)
 
 # The ECO repairs what the extracted parasitics show on the routed database,
-# one mode at a time, and the design is then routed again if anything
-# changed.
+# one mode at a time, and lists the nets that its edits touch. Only those
+# nets are then routed again, around the kept wires of all the others. A
+# routing session that ends with status 3 has listed more nets to free, and
+# runs again.
 define eco_stage
 	$(STAGE_ENV) PROJECT_ROOT=$(CURDIR) ECO_MODE=$(1) ECO_FROM=$(2) ECO_TO=$(3) \
 	  $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(RESULTS)/logs/eco_$(1).log $(CURDIR)/flow/eco.tcl > /dev/null
 endef
 
 $(RESULTS)/5_3_eco.odb: $(RESULTS)/5_2_route.odb $(STAMPS)/eco.hash
+	@mkdir -p $(RESULTS)/logs $(RESULTS)/reports
+	$(call eco_stage,extract,5_2_route,)
 	$(call eco_stage,fast,5_2_route,5_3_1_fast)
 	$(call eco_stage,powersave,5_3_1_fast,5_3_2_powersave)
 	$(call eco_stage,shift,5_3_2_powersave,5_3_3_shift)
-	$(call openroad_stage,eco_route)
+	rm -f $(RESULTS)/5_3_eco_retry.txt
+	for try in 1 2 3; do \
+	  $(STAGE_ENV) $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(RESULTS)/logs/eco_route.log \
+	    $(CURDIR)/flow/eco_route.tcl > /dev/null; status=$$?; \
+	  test $$status -eq 0 && break; \
+	  test $$status -eq 3 -a $$try -lt 3 || exit 1; \
+	  mv $(RESULTS)/logs/eco_route.log $(RESULTS)/logs/eco_route_$$try.log; \
+	done
 
 # FINAL DATABASE AND REPORTS
 $(RESULTS)/6_final.odb: $(RESULTS)/5_3_eco.odb $(STAMPS)/final.hash
