@@ -307,19 +307,31 @@ core area of the L        41,488 um2, rows end at (135.162, 104.220)
 Power grid
 ----------
 
-The grid has M1 and M2 rails, M5 and M6 straps with a macro grid over the
-banks, M7 only where stacked vias need it, and an M8 and M9 mesh. Static IR
-drop is held to 3% per rail (21 mV at the typical 0.7 V) with feed points at
-bump sites every 40 um on M9. The macros are counted at 2.5 mW per data bank,
-0.6 mW per tag array and 1.0 mW per FIFO, 24.6 mW in all.
+The grid has M1 and M2 rails and straps on every layer from M5 to M9, each
+joined only to the next layer up. Each rail has a pair member every 2.7 um
+on M5, 5.4 um on M6 and M7, 10.8 um on M8 and 40 um on M9, with M7 at
+0.544 um and M8 and M9 at 1.8 um. Every SRAM gets M5 straps every 1.08 um
+over its M4 supply pins, and the four tag arrays, only 6 um tall, get M5
+straps every 0.54 um and M6 straps of their own that reach the core's M7.
+Static IR drop is held to 3% per rail (21 mV at the typical 0.7 V) with
+feed points at bump sites every 40 um on M9. The macros are counted at
+2.5 mW per data bank, 0.6 mW per tag array and 1.0 mW per FIFO, 24.6 mW in
+all.
+
+We first planned M7 only where stacked vias needed it. Those stacks from
+M5 to M8 left M6 pads as tall as the 1.6 um M8 strap, against a 0.64 um
+limit on M6, and the grid dropped 4.2% and 4.5% at the tag arrays (run 10).
+Run 12 records the redesign.
 
 Clock trees
 -----------
 
 Each domain gets its own tree. Skew is held to 80 ps and insertion delay from
 the clock port to 350 ps in both functional modes, split as at most 80 ps for
-the switch and 270 ps for the tree. The clock ports sit at the elbow next to
-the switch, the switch and the tree use SLVT cells, and clock wires are
+the switch and 270 ps for the tree. The switch part runs from the clock
+port and includes the buffer that each clock port drives at its pin. The
+clock ports sit at the elbow next to the switch, the port buffers, the
+switch and the tree use SLVT cells, and clock wires are
 estimated on M5. SRAM clock pins join the register tree, so that the macros are
 not clocked early on a tree of their own.
 

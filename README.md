@@ -86,6 +86,7 @@ Verilator, Icarus Verilog, KLayout, and `rumur` for the models.
 | `openroad -exit -no_init scripts/clock_report.tcl` | skew and insertion delay per domain and mode |
 | `make clocks slvt` | the clock report and the SLVT share on the final database |
 | `$PYTHON_EXE scripts/ir_map.py` | an IR drop map from a sign-off run's pin voltages |
+| `openroad -exit -no_init scripts/grid_drop.tcl` | static drop of a database's grid, or of another grid drawn in its place (`GRID_DEFINITION`), under the instance power of an earlier sign-off run (`GRID_POWER`); an estimate for choosing a grid |
 | `make model` | Murphi models (outside CI) |
 | `tests/clock_switch/run.sh` | the clock switch bench |
 | `scripts/fourstate.sh` | four-state Icarus run after reset |
