@@ -81,6 +81,10 @@ grow_tree core_clk_trunk BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_7
 grow_tree fab_clk_trunk BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL 20 10 8
 detailed_placement
 
+# SCAN CHAINS
+source $::env(FLOW_DIR)/restitch.tcl
+restitch_chains 16
+
 # The constraints name the switch pins, so its cells stay as they are.
 set_dont_touch [get_cells {u_clock_switch.u_gate_hi.u_icg u_clock_switch.u_gate_lo.u_icg
   u_clock_switch.u_mux_leg.u_ao u_clock_switch.u_mux_leg.u_inv
