@@ -340,8 +340,10 @@ Scan
 
 Scan uses 16 chains balanced in length, stitched by placement. Core and
 fabric flops are on separate chains, so that no chain crosses trees, and no
-chain ends on a synchronizer's first stage. The reset synchronizers and the
-switch's leg flops are not scanned.
+chain ends on a synchronizer's first stage. Once the tree is built, each
+chain is ordered again leaf by leaf, keeping its flops and its last flop,
+so that few shift paths join leaves of different insertion delay. The
+reset synchronizers and the switch's leg flops are not scanned.
 
 Size and timing budgets
 -----------------------
@@ -363,6 +365,11 @@ total placed                                               52,000
 
 The trial synthesis sets ``NUM_PROCESSES`` within 48 to 96 to come nearest
 50,000 placed instances. The run table records the value and the counts.
+No value in that range came near it: with ``NUM_PROCESSES`` at 48 the
+design places about 67,000 cells and has about 75,000 after the trees and
+repairs (runs 11 and 12), mostly because scan, the placement repairs and
+the hold buffers came out larger than the estimate above. The corrected
+plan is those two figures, and nothing is cut or padded to move them.
 
 A core stage has 941 ps. Taking off the setup uncertainty (28 ps), the skew
 (80 ps) and the OCV on data and the unshared clock path (about 60 ps) leaves

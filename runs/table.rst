@@ -22,12 +22,18 @@ run stage reached            NUM_PROCESSES WNS (ps)   TNS     hold      overflow
 10  final, no ECO            48            -5.9       -40.8   -16.6     0          0 (1) 74,921 10,750
 11  placement (frozen RTL)   48            +5.0       0       not run   not run    --    66,372 9,852
 11  global route, repaired   48            -1.4       -1.6    +5.0      0          --    75,102 10,712
+12  placement (new grid)     48            +1.3       0       not run   not run    --    67,327 9,838
+12  clock tree, repairs      48            +0.1       0       +9.2      not run    --    75,967 10,683
+12  global route, no repair  48            -31.3      -4,396  -6.1      0          --    75,967 10,683
 === ======================== ============= ========== ======= ========= ========== ===== ====== =============
 
 (1) router violations after the last pass; the kit's DRC deck has not run.
 
 Hold in runs 09 to 11 is the worst of both corners, which is the fast one.
 Run 10's final figures are on extracted parasitics.
+
+Run 12's global route row is a side session without repairs; its own
+repairs did not finish (see its record).
 
 Runs 03, 04, 07 and 08 start from run 02's placement, made before the flush
 handshake fix in the line engine and the AXI master. Run 06 places the RTL
