@@ -25,6 +25,7 @@ run stage reached            NUM_PROCESSES WNS (ps)   TNS     hold      overflow
 12  placement (new grid)     48            +1.3       0       not run   not run    --    67,327 9,838
 12  clock tree, repairs      48            +0.1       0       +9.2      not run    --    75,967 10,683
 12  global route, no repair  48            -31.3      -4,396  -6.1      0          --    75,967 10,683
+13  clock tree, repairs      48            +0.1       0       +10.0     not run    --    72,711 10,446
 === ======================== ============= ========== ======= ========= ========== ===== ====== =============
 
 (1) router violations after the last pass; the kit's DRC deck has not run.
