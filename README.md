@@ -25,8 +25,9 @@ again by leaf after the tree (hold misses at the fast corner 1,557 to 872
 endpoints on the tree's estimate), and an ECO stage that routes only the
 nets that it touched (24 minutes instead of 1 h 42 on run 10's ECO, which
 closed setup at +2.6 ps and hold at +3.0 ps there). None of this has been
-through sign-off yet: run 13, the frozen RTL with all of it, had not been
-routed when this was written.
+through sign-off yet: run 13, the frozen RTL with all of it, routed
+globally without overflow and was in the global route's repairs when this
+was written (runs/13).
 
 The RTL is frozen at commit `0206cbe` (see *Issoudun-HSB plan*, RTL freeze,
 for the frozen outline). A later RTL change needs a reason from a report, a
