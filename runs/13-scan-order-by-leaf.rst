@@ -55,6 +55,7 @@ of the growth. Ordering the leaves by distance is the next step::
 
 The slew repair inserted 427 buffers in 214 nets and resized 111 cells,
 and setup repair started at -30.7 ps on 1,817 endpoints (run 12: -34.7 ps
-on 1,845). The repairs were still running when this record was written, so
-detailed routing, the ECO, extraction and sign-off of run 13 are still to
-come.
+on 1,845). The setup repair ended within about 20 minutes, and the hold repair with
+its 25 ps margin was still running 20 minutes later, when this record was
+written. Detailed routing, the ECO, extraction and sign-off of run 13 are
+still to come.
