@@ -327,9 +327,16 @@ Clock trees
 -----------
 
 Each domain gets its own tree. Skew is held to 80 ps and insertion delay from
-the clock port to 350 ps in both functional modes, split as at most 80 ps for
-the switch and 270 ps for the tree. The switch part runs from the clock
-port and includes the buffer that each clock port drives at its pin. The
+the clock port to 350 ps in both functional modes, split as at most 85 ps for
+the switch and 265 ps for the tree. The switch part runs from the clock
+port and includes the buffer that each clock port drives at its pin.
+
+The split was first 80 ps and 270 ps, set before each clock port got its
+own buffer. That buffer takes 20.6 ps at the slow corner (run 14,
+extracted) and lies in the switch part, which then came to 81.7 ps in
+``fast`` and 83.0 ps in ``powersave``, where the ``clk_lo`` leg is slightly
+longer. We moved 5 ps from the tree to the switch. The sum stays at the
+specification's 350 ps, and the tree's share was cut by the same amount. The
 clock ports sit at the elbow next to the switch, the port buffers, the
 switch and the tree use SLVT cells, and clock wires are
 estimated on M5. SRAM clock pins join the register tree, so that the macros are

@@ -7,10 +7,12 @@ set database [expr {[info exists ::env(CLOCK_DB)] ? $::env(CLOCK_DB) : "$project
 set spef [expr {[info exists ::env(CLOCK_SPEF)] ? $::env(CLOCK_SPEF) : "$project/build/hsb/6_final.spef"}]
 
 # LIMITS
-# The specification's, per domain and mode at each corner, in ps. The
+# Skew and insertion are the specification's, per domain and mode at each
+# corner, in ps. The split of the insertion between switch and tree is the
+# plan's (85 and 265 since the port buffers joined the switch part). The
 # variables can tighten a limit, never loosen it.
 set limits {}
-foreach {key variable spec} {skew CLOCK_SKEW_PS 80 insertion CLOCK_INSERTION_PS 350 switch CLOCK_SWITCH_PS 80 tree CLOCK_TREE_PS 270} {
+foreach {key variable spec} {skew CLOCK_SKEW_PS 80 insertion CLOCK_INSERTION_PS 350 switch CLOCK_SWITCH_PS 85 tree CLOCK_TREE_PS 265} {
   set limit $spec
   if {[info exists ::env($variable)]} {
     set limit [expr {min($spec, double($::env($variable)))}]
