@@ -7,8 +7,9 @@ changes, and budgets. The second worked concrete traffic through the rate
 change, the tag lookup, process reuse and both resets. Each row below is a
 case that failed on the plan as it stood, with its fix and the test or run
 that covers it. Bench runs are named by their plusargs. Every bench run
-below passed on the frozen RTL and on run 14's final netlist in run 14's
-sign-off (bench 18 of 18, gate-level 24 of 24, runs/14).
+below passed on the frozen RTL and on run 17's final netlist in run 17's
+sign-off, the database that sign-off passes (bench 18 of 18, gate-level 24
+of 24, runs/17).
 
 First review
 ------------
@@ -94,13 +95,13 @@ First review
    * - R11
      - About 405 ps of insertion delay with LVT clock cells, against 350 ps.
      - high
-     - At most 80 ps in the switch and 270 ps in the tree, SLVT clock cells,
-       clock ports at the elbow, clock wires estimated on M5, and
+     - At most 85 ps in the switch and 265 ps in the tree (first 80 and
+       270, moved when the port buffers joined the switch part), SLVT clock
+       cells, clock ports at the elbow, clock wires estimated on M5, and
        resistance-aware layer assignment in global routing.
-     - skew and insertion script on the routed database: 362.0 ps (switch
-       81.7, tree up to 280.3) and 81.1 ps of skew in run 14, which miss;
-       the tree of run 15 reads 350.1 ps and 72.4 ps on the placement
-       estimate and is not yet routed
+     - skew and insertion script on the routed database: 343.4 ps (switch
+       82.2, tree up to 261.2) and 67.8 ps of skew at the slow corner in
+       run 17, which pass
    * - R12
      - Stage budgets left out skew and OCV, and S5 came to about 705 ps.
      - medium

@@ -2,22 +2,20 @@ Issoudun-HSB integration
 ========================
 
 ``hsb`` is a hard block in ASAP7 with 14 SRAM macros on an L-shaped outline
-(73,278 cells in the final database of run 14). The modem places two
+(72,406 cells in the final database of run 17). The modem places two
 instances, one in each downlink decode pipeline, next to the dematcher, the
 LDPC decoder and the scheduler of that pipeline. Both instances use the
 same views. The behaviour at the ports is given in *Issoudun-HSB interface*
 and the structure behind it in *Issoudun-HSB plan*.
 
 Coordinates are in microns, in the block's own frame (R0), with the origin at
-the southwest corner of the die and the notch to the northeast. The design is
-not signed off. Each measured figure below names the run that made it. Run
-14 (flow of commit ``6059757``) is the first run of the frozen RTL judged by
-sign-off, and its final database is the current build. Sign-off failed it on
-the clock slew at the typical corner (see Clocks), and on its record of
-figures, which only a passing run renews. The checks of setup, hold, slews,
-static IR drop and DRC pass in that run. Their classes still failed there,
-on the open-item rows that listed run 10's misses, and those rows have been
-removed since.
+the southwest corner of the die and the notch to the northeast. Each
+measured figure below names the run that made it. Run 17 is ``make
+signoff`` from a clean checkout of commit ``14b3ca9``, the frozen RTL with
+the clock tree of commit ``48e1472``. Its final database is the one that
+sign-off passes in ``fast``, ``powersave`` and ``shift`` at the slow,
+typical and fast corners (runs/17), and the views under ``views/`` were
+made from it.
 
 Outline and notch
 -----------------
@@ -53,7 +51,8 @@ The table was read from the clock-tree database of run 13
 (``4_cts.odb``, commit ``2a9b205``) by a query that lists each block
 terminal's box, layer and edge. Run 14 takes run 13's placement, so the two
 runs share their pins, and the same query on run 14's final database gives
-the same boxes. Spans give the first and last pin centre along the edge.
+the same boxes. Run 17's LEF abstract, made from its final database, is
+identical to run 14's, pins included. Spans give the first and last pin centre along the edge.
 
 .. list-table::
    :header-rows: 1
@@ -180,8 +179,8 @@ layers of the block's grid (*Issoudun-HSB plan*, Power grid):
      - full width below the notch, to x 132.696 (``VDD``) and 131.980
        (``VSS``) beside it
 
-The straps were read from run 13's database, and run 14's final database has
-the same ones. The supply ports have their pins on the 13 M9 straps. The abstract gives the M8 straps as pin
+The straps were read from run 13's database. Run 14's final database has the
+same ones, and run 17's abstract is identical to run 14's. The supply ports have their pins on the 13 M9 straps. The abstract gives the M8 straps as pin
 shapes of the same ports as well (see Hand-off views).
 
 The grid is fed at bump sites spaced 40 um along each M9 strap, starting
@@ -201,9 +200,9 @@ VSS    171.08, 211.08, 251.08          21.08, 61.08, 101.08            9
 ====== =============================== =============================== =====
 
 The limit on static IR drop is 3% per rail (21 mV at the typical 0.7 V).
-Sign-off measured run 14 on the current grid (each layer joined to the next,
+Sign-off measured run 17 on the current grid (each layer joined to the next,
 M7 straps, macro grids), fed at the 24 ``VDD`` and 29 ``VSS`` sites above,
-with the block at 99.8 mW:
+with the block at 102.5 mW:
 
 .. list-table::
    :header-rows: 1
@@ -213,17 +212,17 @@ with the block at 99.8 mW:
      - worst pin
      - location (um)
    * - ``VDD``
-     - 2.06% (14.4 mV)
+     - 2.11% (14.8 mV)
      - tag array ``u_tag_ram.u_way1``
      - (57.809, 70.992)
    * - ``VSS``
-     - 2.27% (15.9 mV)
+     - 2.32% (16.2 mV)
      - tag array ``u_tag_ram.u_way2``
      - (35.179, 60.528)
 
 .. figure:: images/hsb_ir_drop.png
 
-   Static IR drop in run 14, from sign-off's pin voltages, with ``VDD`` on
+   Static IR drop in run 17, from sign-off's pin voltages, with ``VDD`` on
    the left and ``VSS`` on the right, coloured from blue at 0% to red at 5%.
 
 The block's drop is counted from the bump sites as ideal sources. The drop
@@ -246,7 +245,7 @@ port             source                   frequency  period      drives
 dematcher, decoder and scheduler of the same pipeline share the two PLLs
 with the block and run on the block's rate (see Rate handshake).
 
-In run 14 each of ``clk_hi``, ``clk_lo`` and ``fab_clk`` drives one SLVT
+In run 17 each of ``clk_hi``, ``clk_lo`` and ``fab_clk`` drives one SLVT
 buffer at its pin, and ``scan_clk`` drives an SLVT input buffer. Behind them
 the clock switch gates each of ``clk_hi`` and ``clk_lo`` with a clock gate
 cell and joins the two gated legs in a clock mux whose select moves only while
@@ -259,10 +258,11 @@ a reset is in progress.
 Insertion delay counts from the clock port to the register clock pins. Its
 first part runs from the port through the port buffer and the switch (or,
 for ``fab_clk``, the test mux) to the root of the tree. The limits hold per
-domain in both functional modes: insertion 350 ps, split as 80 ps before the
-root and 270 ps in the tree, and skew 80 ps.
+domain in both functional modes: insertion 350 ps and skew 80 ps. The plan
+splits the insertion as 85 ps before the root and 265 ps in the tree
+(*Issoudun-HSB plan*, Clock trees).
 
-Our clock report (``scripts/clock_report.tcl``) gives for run 14's final
+Our clock report (``scripts/clock_report.tcl``) gives for run 17's final
 database with its extracted parasitics:
 
 .. list-table::
@@ -276,61 +276,53 @@ database with its extracted parasitics:
      - skew (ps)
    * - core, ``fast``
      - slow
-     - 81.7
-     - 199.3 to 280.3
-     - 362.0
-     - 81.1
+     - 82.2
+     - 193.4 to 261.2
+     - 343.4
+     - 67.8
    * - core, ``powersave``
      - slow
-     - 83.0
-     - 199.3 to 280.3
-     - 363.3
-     - 81.1
+     - 82.8
+     - 193.4 to 261.2
+     - 344.0
+     - 67.8
    * - core, ``fast``
      - fast
-     - 49.8
-     - 138.7 to 201.8
-     - 251.6
-     - 63.1
+     - 50.1
+     - 134.3 to 192.5
+     - 242.6
+     - 58.3
    * - core, ``powersave``
      - fast
-     - 50.2
-     - 138.7 to 201.8
-     - 252.0
-     - 63.1
+     - 50.0
+     - 134.3 to 192.5
+     - 242.5
+     - 58.3
    * - fabric, both modes
      - slow
      - 41.2
-     - 94.5 to 109.2
-     - 150.4
-     - 14.7
+     - 93.6 to 107.5
+     - 148.6
+     - 13.9
    * - fabric, both modes
      - fast
      - 25.3
-     - 64.0 to 79.2
-     - 104.5
-     - 15.1
+     - 62.9 to 75.8
+     - 101.1
+     - 12.8
 
-Run 14's core tree misses the limits at the slow corner in both functional
-modes. Insertion exceeds 350 ps and skew exceeds 80 ps, and both parts of
-the split are over as well. At the fast corner the core meets them, and the
-fabric meets them at both corners. The latest core registers sit in the
-output queue behind clock gates with 12 registers. The one check of the
-design that sign-off fails in run 14 lies behind the same gates. The clock
-slew at the typical corner reaches 68.96 ps against 60 ps on 18 clock pins
-of output queue registers.
-
-The tree is built differently since commit ``48e1472`` (run 15). Clock gates
-are cloned at 8 registers, the leaf buffers are BUFx16f with at most 14
-registers each (BUFx12 with 20 in run 14), and the core root is a BUFx12f. On the placement estimate
-run 15's tree reads 350.1 ps of insertion and 72.4 ps of skew at the slow
-corner, where run 14's tree read 369.6 ps and 80.7 ps. Run 15 is not yet
-routed, so no extracted or signed-off figure of it exists.
+Both domains meet the limits at both corners in both functional modes. The
+latest core registers sit in the output queue. Clock gates are cloned at 8
+registers, the leaf buffers are BUFx16f with at most 14 registers each, and
+the core root is a BUFx12f (commit ``48e1472``). Run 14's tree, with gates
+of 12 registers and BUFx12 leaves of 20, read 362.0 ps and 81.1 ps at the
+slow corner. Sign-off's clock slew at the typical corner is 51.39 ps
+against 60 ps in run 17 (68.96 ps in run 14).
 
 The clock report covers the functional modes only. For the port budgets,
 sign-off measures the mean clock arrival at the port registers of each
 clock and the largest distance of a port register from that mean (port
-skew). In run 14:
+skew). In run 17:
 
 .. list-table::
    :header-rows: 1
@@ -343,28 +335,28 @@ skew). In run 14:
      - port skew, worst corner (limit, ps)
    * - ``core_clk`` from ``clk_hi``
      - ``fast``
-     - 284.8
-     - 226.7
-     - 196.2
-     - 39.4 (47.1)
+     - 280.9
+     - 224.0
+     - 194.1
+     - 31.1 (47.1)
    * - ``core_clk`` from ``clk_lo``
      - ``powersave``
-     - 286.1
-     - 227.4
-     - 196.7
-     - 39.5 (67.8)
+     - 281.6
+     - 224.3
+     - 194.2
+     - 31.1 (67.8)
    * - ``fab_clk``
      - ``fast``, ``powersave``
-     - 132.2
-     - 104.4
-     - 89.7
-     - 7.3 (62.5)
+     - 131.6
+     - 103.8
+     - 89.0
+     - 6.7 (62.5)
    * - ``scan_clk``
      - ``shift``
-     - 245.0
-     - 196.0
-     - 170.4
-     - 115.0 (500)
+     - 240.9
+     - 193.1
+     - 168.2
+     - 111.8 (500)
 
 What the chip has to balance:
 
@@ -385,9 +377,9 @@ What the chip has to balance:
 * For the chip's tree, each clock pin of ``hsb`` stands for a sink whose
   latency is the block's mean arrival at its port registers. The insertion
   delay of our clock report bounds the latest register inside the block.
-* These figures are run 14's. The figures that an integrator balances
-  against will change with run 15's tree, and the chip's balance has to be
-  taken again from the run that sign-off passes.
+* These figures are run 17's, the database that sign-off passes. A later
+  run that changes the tree changes them, and the chip's balance has to be
+  taken again from it.
 
 Resets
 ------
@@ -554,16 +546,17 @@ captured next to its pin, except the ready inputs of outgoing channels
 ``ahb_hready``. These load their output register directly and have about
 490 ps inside the block in ``fast``. No input reaches an output.
 
-With these budgets and extracted parasitics, run 14's worst setup slack in
-``fast`` is +0.6 ps at the slow corner, and its worst hold slack is +4.3 ps
-at the fast corner (+2.9 ps in ``shift``).
+With these budgets and extracted parasitics, run 17's worst setup slack in
+``fast`` is +3.3 ps at the slow corner (``dec_ready`` to the output queue),
++13.6 ps in ``powersave``, and its worst hold slack is +3.4 ps at the fast
+corner in every mode.
 
 Scan
 ----
 
 The block has 16 scan chains, each from ``scan_in[i]`` to ``scan_out[i]``.
 Core and fabric flops are on separate chains, and no chain crosses trees.
-The lengths below were traced by ``scripts/scan_shift.sh`` in run 14's final
+The lengths below were traced by ``scripts/scan_shift.sh`` in run 17's final
 database, walking each chain from its input, and they agree with the
 lengths logged when the chains were stitched:
 
@@ -576,15 +569,14 @@ chains          tree    registers each
 =============== ======= ==================
 
 That is 11,138 scan flops. The chains are stitched by placement and ordered
-again leaf by leaf once the tree is built (run 13, whose placement and tree
-run 14 takes on). The scan flop has only an inverted output, and the data
+again leaf by leaf once the tree is built. The scan flop has only an inverted output, and the data
 inverts at each hop. The reset synchronizers and the flops of the clock
 switch's legs are not scanned.
 
 * ``test_mode`` and ``scan_en`` are 0 in function and 1 in ``shift``. In
   ``shift``, ``scan_clk`` at 100 MHz is the only clock on both trees.
 * The shift simulation moves data through all 16 chains clean in 761 shift
-  cycles on run 14's final database.
+  cycles on run 17's final database.
 
 Hand-off views
 --------------
@@ -593,9 +585,9 @@ Hand-off views
 ``build/hsb/views/``, and ``make signoff`` builds them as well. The LEF
 abstract, the six Liberty files and the three SDC files are also committed
 under ``views/`` (``make copy-views``), where sign-off compares them with
-those just built. The committed copies were made from run 14's final
-database, and sign-off's comparison in run 14 found all ten equal to those
-built. They will change with run 15's tree. The views describe one instance
+those just built. The committed copies were made from run 17's final
+database, and sign-off's comparison on that build found all ten equal to
+those built. The views describe one instance
 and serve both.
 
 .. list-table::

@@ -30,15 +30,24 @@ run stage reached            NUM_PROCESSES WNS (ps)   TNS     hold      overflow
 14  final, after ECO         48            +0.6       0       +4.3      0          0     73,278 10,562
 15  clock tree, repairs      48            +0.2       0       +10.0     not run    --    71,793 10,476
 15  global route, repaired   48            +30.1      0       +10.0     0          --    72,382 10,598
+16  detailed route, stopped  48            not run    --      not run   0          0 (1) 72,382 10,598
+17  global route, repaired   48            +30.1      0       +10.0     0          --    72,382 10,598
+17  final, after ECO         48            +3.3       0       +3.4      0          0     72,406 10,600
 === ======================== ============= ========== ======= ========= ========== ===== ====== =============
 
 (1) router violations after the last pass; the kit's DRC deck has not run.
 
-Run 14's DRC figure is sign-off's run of the kit's deck (118 of the die's
-588 windows): no marker outside the rules that stock blocks break too.
+Run 14's and run 17's DRC figures are sign-off's runs of the kit's deck
+(118 of the die's 588 windows): no marker outside the rules that stock
+blocks break too.
 
 Hold in runs 09 to 11 is the worst of both corners, which is the fast one.
-Run 10's final figures are on extracted parasitics.
+Run 10's final figures are on extracted parasitics. Run 17's final row is
+sign-off's, on extracted parasitics: the first run from a clean checkout
+through ``make signoff``, and the first that sign-off passes.
+
+Run 16 was stopped in the ECO stage when its machine was shut down. Up to
+there it repeated run 15 exactly, as run 17 did.
 
 Run 12's global route row is a side session without repairs; its own
 repairs did not finish (see its record).

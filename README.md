@@ -8,47 +8,53 @@ the LDPC decoder and writes them back, companded to 4 bits, into a 32 KB
 block, `hsb`, in ASAP7 at 1.0625 GHz, with 14 SRAM macros on an L-shaped
 outline and three signoff modes (`fast`, `powersave`, `shift`).
 
-![routed hsb, run 14](doc/images/hsb_routed.png)
+![routed hsb, run 17](doc/images/hsb_routed.png)
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, `fast`, setup | 941.18 ps | WNS +0.6 ps at the slow corner, extracted | runs/14 |
-| core clock, `powersave`, setup | 1356.34 ps | WNS +53.8 ps at the slow corner, extracted | runs/14 |
-| hold, all three modes | 0 ps | +4.3 ps at the fast corner in `fast` and `powersave`, +2.9 ps in `shift`, +14.7 ps at the typical corner | runs/14 |
-| core insertion delay, both functional modes | 350 ps (switch 80, tree 270) | 362.0 ps in `fast`, 363.3 ps in `powersave` (switch 81.7 and 83.0 ps, tree 199.3 to 280.3 ps) at the slow corner, extracted; misses. Run 15's tree reads 350.1 ps on the placement estimate, 8 ps above what extraction gave run 14's | runs/14 |
-| core skew, both functional modes | 80 ps | 81.1 ps at the slow corner, 63.1 ps at the fast corner, extracted; misses. Run 15's tree reads 72.4 ps on the placement estimate | runs/14 |
-| fabric insertion and skew | 350 ps, 80 ps | 150.4 ps, 14.7 ps at the slow corner, extracted | runs/14 |
-| clock ports | a buffer ahead of every register and gate | every clock port drives one SLVT buffer | runs/14 |
-| clock slew at the registers | 60 ps at the typical corner (sign-off) | 68.96 ps on 18 output queue registers behind clock gates with 12 registers; misses. Run 15's tree clones the gates at 8 and reads 52.1 ps on the placement estimate | runs/14 |
-| slew | 320 ps | no pin over at either corner | runs/14 |
-| placed instances | about 67,000 at placement, 75,000 after trees and repairs (the corrected plan; first 50,000) | 67,327 at placement, 73,278 in the final database, plus taps, fill and 14 macros | runs/table |
+| core clock, `fast`, setup | 941.18 ps | WNS +3.3 ps at the slow corner, extracted | runs/17 |
+| core clock, `powersave`, setup | 1356.34 ps | WNS +13.6 ps at the slow corner, extracted (an output port; +15.5 ps inside the block) | runs/17 |
+| hold, all three modes | 0 ps | +3.4 ps at the fast corner in every mode, +16.6 ps at the typical corner | runs/17 |
+| core insertion delay, both functional modes | 350 ps (the plan's split: switch 85, tree 265) | 343.4 ps in `fast`, 344.0 ps in `powersave` (switch 82.2 and 82.8 ps, tree 193.4 to 261.2 ps) at the slow corner; 242.6 and 242.5 ps at the fast corner; extracted | runs/17 |
+| core skew, both functional modes | 80 ps | 67.8 ps at the slow corner, 58.3 ps at the fast corner, extracted | runs/17 |
+| fabric insertion and skew | 350 ps, 80 ps | 148.6 ps, 13.9 ps at the slow corner, extracted | runs/17 |
+| clock ports | a buffer ahead of every register and gate | every clock port drives one SLVT buffer | runs/17 |
+| clock slew at the registers | 60 ps at the typical corner (sign-off) | 51.39 ps, 0 of 11,155 clock pins over | runs/17 |
+| slew | 320 ps | no pin over at any corner (worst 286.4 ps at the slow corner) | runs/17 |
+| placed instances | about 67,000 at placement, 75,000 after trees and repairs (the corrected plan; first 50,000) | 67,327 at placement, 72,406 in the final database, plus taps, fill and 14 macros | runs/table |
 | utilization | 53% at first placement | 53.0% at placement | runs/12 |
-| SLVT share | at most 28% | 2.77% (2,031 of 73,278 cells) | runs/14 |
+| SLVT share | at most 28% | 3.24% (2,347 of 72,406 cells) | runs/17 |
 | hits, LLRs per core cycle | at least 32 | 32.00 (2,048 beats in 2,048 cycles) | bench `test=workload` |
 | hit latency, core cycles | at most 7 | 6, from the `dm_` handshake to the decoder taking the beat | bench `test=workload` |
-| global route overflow | 0 | 0 | runs/14 |
-| detailed route violations | 0 | 0 after the ECO's route (one M2 spacing marker after the first route, routed again by the ECO) | runs/14 |
-| DRC | no class of error beyond a stock block's | 0 judged markers; 185,444 in 17 rules that stock blocks break too (118 of 588 windows) | runs/14 |
-| static IR drop per rail | 3% | 2.06% VDD, 2.27% VSS, worst at the tag arrays (feed points at 24 and 29 bump sites) | runs/14 |
-| scan chains | 16 | 16, shifted clean by `scripts/scan_shift.sh` on the final database | runs/14 |
-| rate changes | no lost or reordered beat, no pulse under half a `clk_hi` period | 8 changes under load pass on the RTL and on the synthesized and final netlists; shortest pulse 471.0 ps in zero-delay simulation | bench `test=rate`, `tb/rate_probe.sh` |
-| coverage | 90% of lines and of branches | 100% of lines (1,181), 99.8% of branches (527 of 528) | runs/05 |
-| mutants caught | 26 of 30, 14 of 20 in control logic | 30 of 30, 19 of 20; 109 survives in sign-off and is proved equivalent by `tests/walk_owner/prove.sh` | runs/05 |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL on run 14: 25 checks pass; the clock slew at the typical corner is open, and ir, drc, slack and electrical failed only on their pending rows, since removed; record waits for a passing run | runs/14 |
+| global route overflow | 0 | 0 | runs/17 |
+| detailed route violations | 0 | 0 after the detailed route and 0 after the ECO's route | runs/17 |
+| DRC | no class of error beyond a stock block's | 0 judged markers; 185,300 in 17 rules that stock blocks break too (118 of 588 windows) | runs/17 |
+| static IR drop per rail | 3% | 2.11% VDD, 2.32% VSS, worst at the tag arrays (feed points at 24 and 29 bump sites) | runs/17 |
+| scan chains | 16 | 16, shifted clean by `scripts/scan_shift.sh` on the final database | runs/17 |
+| rate changes | no lost or reordered beat, no pulse under half a `clk_hi` period | 8 changes under load pass on the RTL and on the synthesized and final netlists; shortest pulse 471.0 ps in zero-delay simulation | bench `test=rate`, `tb/rate_probe.sh`, runs/17 |
+| coverage | 90% of lines and of branches | 100% of lines, 99.8% of branches | runs/17 (sign-off) |
+| mutants caught | 26 of 30, 14 of 20 in control logic | 30 of 30, 19 of 20; 109 survives in sign-off and is proved equivalent by `tests/walk_owner/prove.sh` | runs/17 (sign-off), runs/05 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS on run 17's database: 30 checks pass; frozen, antenna, levels and record not applicable (record written by that run) | runs/17 |
 
 Figures that involve the SRAM macros rest on their typical-only timing views
 and are estimates.
 
-The design is **not signed off**. The figures above come from run 14 (the
-frozen RTL, flow of commit `6059757`, runs/14), whose sign-off run fails
-only the clock slew limit at the typical corner on 18 registers; setup,
-hold, slews, static IR drop and DRC pass there. The core tree also misses
-the specification's insertion delay and skew (362 ps and 81.1 ps against
-350 ps and 80 ps). Both misses come from the clock gates with 12 registers
-and the leaf buffers with 20. The tree is built differently since commit
-`48e1472` (run 15), which has not yet been routed or signed off, and no run
-has yet gone from a clean checkout through `make signoff`. Open items are
-listed in `signoff/pending`.
+The design is **signed off** on run 17's database. Run 17 is `make signoff`
+from a clean checkout of commit `14b3ca9` (runs/17). Every figure above
+marked runs/17 comes from it. Its own sign-off run failed only on the
+project's files: the views committed from run 14, a pending row with
+nothing left under it, and the record of run 10. Commits `8acfbfb` (run
+17's views) and `ab2d62f` (empty pending list) renewed them without
+touching the flow's inputs. Sign-off on the same build with the files of
+`ab2d62f` then gave SIGNOFF PASS for `hsb` in `fast`, `powersave` and
+`shift` at the slow, typical and fast corners, and wrote the record in
+`runs/signoff.csv`. Our scan shift, clock, SLVT, four-state, clock switch
+and rate probe checks pass on that database. Nothing is pending.
+
+Open: release 1.0 needs a run of `make signoff` from a clean checkout of
+the release commit, whose committed views are run 17's, and then
+`signoff run signoff/hsb.toml --release`. Neither has been run, and the
+release is not tagged.
 
 The RTL is frozen at commit `0206cbe` (see *Issoudun-HSB plan*, RTL freeze,
 for the frozen outline). A later RTL change needs a reason from a report, a
@@ -60,7 +66,7 @@ the notch free on every layer, Liberty per mode at the slow and fast
 corners, integration SDC per mode, the final netlist and the SPEF. The
 LEF, the Liberty files and the SDC are also committed under `views/`, where
 sign-off compares them with those just built; those committed now are run
-14's. *Issoudun-HSB integration* describes them, and *Issoudun-HSB rate
+17's. *Issoudun-HSB integration* describes them, and *Issoudun-HSB rate
 switch* the rate change sequence.
 
 ## Layout of the repository
