@@ -120,6 +120,22 @@ checkout on the same build, in the recipe's order. All passed::
    core_clk: 6162 pulses, shortest high 471.0 ps, shortest low 471.0 ps, 0 shorter than 470.6 ps
    6_final, seed default: BENCH PASS
 
+The floorplan check (``scripts/check_floorplan.tcl``) is not in the recipe
+of ``14b3ca9``. On run 17's final database it first stopped with an error:
+it asked a routed wire for a method that the database's wire object does
+not have. It had run only on placed databases, whose signal nets have no
+wires. It now walks each wire path by path. On run 17's final database::
+
+   PASS notch_wires: 0 nets with wires, vias, straps or pins in the northeast quarter
+   PASS signal_layers: 0 signal nets above M7
+   PASS scan_chains: 16 chains from scan_in over 11138 stitched scan flops, 16 planned
+   17 passed, 0 failed
+
+The damaged copy in CI now also gets a wire on M8 across the notch. The
+check then fails ``notch_wires`` and ``signal_layers`` as well as
+``notch_cells`` and ``pin_sides``, and ``make signoff`` runs the check on
+the final database.
+
 The rate probe on the final netlist made eight rate changes under load,
 each with a fill open on AXI and four of them with read data arriving during
 the change, with no lost or reordered beat::

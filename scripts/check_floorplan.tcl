@@ -80,6 +80,28 @@ foreach inst [$block getInsts] {
 verdict notch_cells [expr {[llength $offenders] == 0}] \
   "[llength $offenders] instances in the northeast quarter [first_names $offenders]"
 
+# Every segment and via of a routed wire, path by path, as {layer x0 y0 x1
+# y1}; a via's layer is NULL. The iterator reuses its shape, so the
+# coordinates are copied.
+proc wire_shapes {wire} {
+  set shapes {}
+  set paths [odb::new_dbWirePathItr]
+  set path [odb::new_dbWirePath]
+  set path_shape [odb::new_dbWirePathShape]
+  odb::dbWirePathItr_begin $paths $wire
+  while {[odb::dbWirePathItr_getNextPath $paths $path]} {
+    while {[odb::dbWirePathItr_getNextShape $paths $path_shape]} {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      set box [odb::dbShape_getBox $shape]
+      lappend shapes [list [odb::dbShape_getTechLayer $shape] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  odb::delete_dbWirePathShape $path_shape
+  odb::delete_dbWirePath $path
+  odb::delete_dbWirePathItr $paths
+  return $shapes
+}
+
 # NOTCH: WIRES, VIAS, POWER AND PINS
 set offenders {}
 foreach net [$block getNets] {
@@ -93,8 +115,9 @@ foreach net [$block getNets] {
   }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      if {[overlap_area [$shape getBox] $wire_x0 $wire_y0 $die_x1 $die_y1] > 0} {
+    foreach shape [wire_shapes $wire] {
+      lassign $shape layer x0 y0 x1 y1
+      if {min($x1, $die_x1) > max($x0, $wire_x0) && min($y1, $die_y1) > max($y0, $wire_y0)} {
         lappend offenders [$net getName]
         break
       }
@@ -359,8 +382,8 @@ foreach net [$block getNets] {
   }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      set layer [$shape getTechLayer]
+    foreach shape [wire_shapes $wire] {
+      set layer [lindex $shape 0]
       if {$layer ne "NULL" && [$layer getRoutingLevel] > [$top_signal_layer getRoutingLevel]} {
         lappend signal_high [$net getName]
         break

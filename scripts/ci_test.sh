@@ -26,7 +26,8 @@ skip() {
   echo "=== $1: not run, $2"
 }
 
-# The floorplan check must fail on a copy with a pin off its edge and a cell in the notch.
+# The floorplan check must fail on a copy with a pin off its edge, a cell in the
+# notch and a wire on M8 across the notch.
 floorplan_fault() {
   local damaged=build/floorplan_fault/4_place.odb
   local log=build/floorplan_fault/check.log
@@ -36,7 +37,8 @@ floorplan_fault() {
     echo "the floorplan check passed a damaged database"
     return 1
   fi
-  grep -q "FAIL pin_sides: .*dm_valid" "$log" && grep -q "FAIL notch_cells" "$log"
+  grep -q "FAIL pin_sides: .*dm_valid" "$log" && grep -q "FAIL notch_cells" "$log" \
+    && grep -q "FAIL notch_wires: .*dm_valid" "$log" && grep -q "FAIL signal_layers: .*dm_valid" "$log"
 }
 
 # FUNCTION AND FLOW TO GLOBAL PLACEMENT

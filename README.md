@@ -48,8 +48,11 @@ nothing left under it, and the record of run 10. Commits `8acfbfb` (run
 touching the flow's inputs. Sign-off on the same build with the files of
 `ab2d62f` then gave SIGNOFF PASS for `hsb` in `fast`, `powersave` and
 `shift` at the slow, typical and fast corners, and wrote the record in
-`runs/signoff.csv`. Our scan shift, clock, SLVT, four-state, clock switch
-and rate probe checks pass on that database. Nothing is pending.
+`runs/signoff.csv`. Our scan shift, clock, SLVT, four-state, clock switch,
+rate probe and floorplan checks pass on that database. The floorplan check
+(`scripts/check_floorplan.tcl`) had run only on placed databases. On a routed
+one it stopped with an error, so it now reads the routed wires path by path
+and is part of `make signoff`. Nothing is pending.
 
 Open: release 1.0 needs a run of `make signoff` from a clean checkout of
 the release commit, whose committed views are run 17's, and then
@@ -93,7 +96,7 @@ Verilator, Icarus Verilog, KLayout, and `rumur` for the models.
 | command | what it does |
 |---|---|
 | `make test` | the CI run: sign-off of lock, design, bench, mutants and coverage; the flow through placement; the early sign-off on the placed database; the floorplan check |
-| `make signoff` | the flow from a clean checkout to GDS, `signoff run signoff/hsb.toml`, and our own scan, clock, SLVT, four-state and clock switch checks |
+| `make signoff` | the flow from a clean checkout to GDS, `signoff run signoff/hsb.toml`, and our own scan, clock, SLVT, four-state, clock switch, rate probe and floorplan checks on the final database |
 | `make place` | synthesis, floorplan, power grid, scan, placement into `build/hsb/` |
 | `make cts`, `make route` | clock trees with repairs by mode, global and detailed routing |
 | `make eco`, `make final`, `make gds` | the ECO repairs by mode with a new route if anything changed, the final database with extraction, the GDS |
