@@ -221,6 +221,20 @@ plainly in the next section.
 
 The record that this run wrote is committed in ``runs/signoff.csv``.
 
+A trial of the release bars
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/hsb.toml --release`` from 14:13 to 14:55, on run 17's
+build with the files of ``7600c53`` (this record's first commit, with the
+record committed)::
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS hsb: 31 passed; not applicable: frozen, antenna, levels
+
+This is not the release. The release is a run of ``make signoff`` from a
+clean checkout of the release commit, followed by this command. It has
+not been run.
+
 Main figures (sign-off, extracted, worst of the three modes)
 ------------------------------------------------------------
 
