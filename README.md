@@ -58,8 +58,8 @@ Open: release 1.0 needs a run of `make signoff` from a clean checkout of
 the release commit, whose committed views are run 17's, and then
 `signoff run signoff/hsb.toml --release`. Neither has been run, and the
 release is not tagged. A trial of the release bars on run 17's build,
-with the files of commit `7600c53`, passed 31 checks and its record
-(runs/17).
+with the files of commit `7600c53`, passed all 31 checks, the record
+among them (runs/17).
 
 The RTL is frozen at commit `0206cbe` (see *Issoudun-HSB plan*, RTL freeze,
 for the frozen outline). A later RTL change needs a reason from a report, a
