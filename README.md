@@ -39,27 +39,42 @@ outline and three signoff modes (`fast`, `powersave`, `shift`).
 Figures that involve the SRAM macros rest on their typical-only timing views
 and are estimates.
 
-The design is **signed off** on run 17's database. Run 17 is `make signoff`
-from a clean checkout of commit `14b3ca9` (runs/17). Every figure above
-marked runs/17 comes from it. Its own sign-off run failed only on the
-project's files: the views committed from run 14, a pending row with
-nothing left under it, and the record of run 10. Commits `8acfbfb` (run
-17's views) and `ab2d62f` (empty pending list) renewed them without
-touching the flow's inputs. Sign-off on the same build with the files of
-`ab2d62f` then gave SIGNOFF PASS for `hsb` in `fast`, `powersave` and
-`shift` at the slow, typical and fast corners, and wrote the record in
-`runs/signoff.csv`. Our scan shift, clock, SLVT, four-state, clock switch,
-rate probe and floorplan checks pass on that database. The floorplan check
-(`scripts/check_floorplan.tcl`) had run only on placed databases. On a routed
-one it stopped with an error, so it now reads the routed wires path by path
-and is part of `make signoff`. Nothing is pending.
+**Release 1.0.** This commit is release 1.0 of `hsb`, tagged `v1.0`. The
+release is built by `make signoff` from a clean checkout of this commit
+(build/ empty) and then judged by `signoff run signoff/hsb.toml --release`;
+both runs are recorded as run 18 in `runs/`, in the commit that follows
+the tag. The flow's inputs are unchanged since run 17, which was `make
+signoff` from a clean checkout of commit `14b3ca9`, and the flow repeats
+exactly at 14 threads (runs 15, 16 and 17 agree through global route), so
+the figures above are run 17's; runs/18 says whether the release build
+gave the same.
 
-Open: release 1.0 needs a run of `make signoff` from a clean checkout of
-the release commit, whose committed views are run 17's, and then
-`signoff run signoff/hsb.toml --release`. Neither has been run, and the
-release is not tagged. A trial of the release bars on run 17's build,
-with the files of commit `7600c53`, passed all 31 checks, the record
-among them (runs/17).
+The design is **signed off** on run 17's database: SIGNOFF PASS for `hsb`
+in `fast`, `powersave` and `shift` at the slow, typical and fast corners,
+with the record in `runs/signoff.csv`. Run 17's own sign-off step failed
+only on the project's files (the views of run 14, a pending row with
+nothing left under it, the record of run 10); commits `8acfbfb` and
+`ab2d62f` renewed them without touching the flow's inputs, and sign-off on
+the same build then passed. This commit holds run 17's views, the empty
+pending list and run 17's record. Our scan shift, clock, SLVT, four-state,
+clock switch, rate probe and floorplan checks pass on run 17's database and
+run inside `make signoff`. Nothing is pending in `signoff/pending`.
+
+Open items and known weaknesses (each listed in runs/17):
+- Every figure through the SRAM macros rests on their typical-only timing
+  views and is an estimate, in the Liberty views too.
+- The sign-off's DRC deck ran on 118 of the layout's 588 windows
+  (run 17); the other windows were not checked.
+- Equivalence leaves `scan_out` unchecked and rests two compare points on
+  random simulation.
+- Sign-off's `clock_skew_ns` (157.4 ps in run 17) has no limit and is not
+  explained in our notes.
+- The integration SDC names a port register's clock pin as
+  `-reference_pin`, so it changes whenever the tree changes.
+- The ECO route learns one blocked pin per try (about 20 minutes of the
+  ECO stage in run 17).
+- The placed cell count (72,406) stays well above the requirement's
+  estimate of 50,000; nothing was cut or padded to move it.
 
 The RTL is frozen at commit `0206cbe` (see *Issoudun-HSB plan*, RTL freeze,
 for the frozen outline). A later RTL change needs a reason from a report, a
