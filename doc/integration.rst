@@ -358,6 +358,19 @@ skew). In run 17:
      - 168.2
      - 111.8 (500)
 
+Sign-off also records a figure ``clock_skew_ns``, 157.4 ps in run 17, for
+which the specification sets no limit. It equals the spread of the
+``scan_clk`` arrivals in ``shift`` at the slow corner over both trees at
+once, which we read from the clock arrivals in that sign-off run's own
+timing table (11,144 register clock pins): from 128.9 ps at the earliest
+fabric register to 286.4 ps at the latest core register. Taken apart, the
+687 fabric registers spread 12.6 ps (128.9 to 141.6 ps) and the 10,457 core
+registers 63.7 ps (222.6 to 286.4 ps). In ``shift`` the core tree carries
+``scan_clk`` through the switch's test mux, the fabric tree through its own,
+and the two are not balanced against each other; sign-off's hold in
+``shift`` is +3.4 ps at the fast corner and +26.0 ps at the slow one (run
+17).
+
 What the chip has to balance:
 
 * The port budgets count from the mean clock arrival at the block's port

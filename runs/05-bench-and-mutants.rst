@@ -400,7 +400,9 @@ Known weaknesses
 * The reference model reports a line as filled again when a RELEASE is
   accepted before the read of its process's PREFETCH goes out on AXI. The
   RELEASE in ``test=model_cases`` is therefore sent after that read, and the
-  earlier order is not tested. The model is unchanged.
+  earlier order is not tested. The model is unchanged. (Later: commit
+  ``6059757`` fixed the model and added that order to the bench; this
+  record keeps the state of run 05.)
 * The RTL loses a core event that the fabric side takes on the last
   ``fab_clk`` edge before a fabric reset (last section). The interface
   allows it, and no test can require that event. Software that waits for
