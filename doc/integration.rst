@@ -15,7 +15,9 @@ signoff`` from a clean checkout of commit ``14b3ca9``, the frozen RTL with
 the clock tree of commit ``48e1472``. Its final database is the one that
 sign-off passes in ``fast``, ``powersave`` and ``shift`` at the slow,
 typical and fast corners (runs/17), and the views under ``views/`` were
-made from it.
+made from it. Release 1.0 (tag ``v1.0``, run 18) is ``make signoff`` from a
+clean checkout of the release commit; it rebuilt run 17's database, views
+and figures unchanged (runs/18), so run 17's figures are release 1.0's.
 
 Outline and notch
 -----------------

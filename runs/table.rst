@@ -33,6 +33,7 @@ run stage reached            NUM_PROCESSES WNS (ps)   TNS     hold      overflow
 16  detailed route, stopped  48            not run    --      not run   0          0 (1) 72,382 10,598
 17  global route, repaired   48            +30.1      0       +10.0     0          --    72,382 10,598
 17  final, after ECO         48            +3.3       0       +3.4      0          0     72,406 10,600
+18  final, after ECO (1.0)   48            +3.3       0       +3.4      0          0     72,406 10,600
 === ======================== ============= ========== ======= ========= ========== ===== ====== =============
 
 (1) router violations after the last pass; the kit's DRC deck has not run.
@@ -45,6 +46,11 @@ Hold in runs 09 to 11 is the worst of both corners, which is the fast one.
 Run 10's final figures are on extracted parasitics. Run 17's final row is
 sign-off's, on extracted parasitics: the first run from a clean checkout
 through ``make signoff``, and the first that sign-off passes.
+
+Run 18 is release 1.0: ``make signoff`` from a clean checkout of the
+release commit ``6dc88be``. It repeated run 17 exactly (same netlist, GDS
+equal but for header dates, 125 of sign-off's 126 figures equal, the other
+a run time).
 
 Run 16 was stopped in the ECO stage when its machine was shut down. Up to
 there it repeated run 15 exactly, as run 17 did.

@@ -34,41 +34,42 @@ outline and three signoff modes (`fast`, `powersave`, `shift`).
 | rate changes | no lost or reordered beat, no pulse under half a `clk_hi` period | 8 changes under load pass on the RTL and on the synthesized and final netlists; shortest pulse 471.0 ps in zero-delay simulation | bench `test=rate`, `tb/rate_probe.sh`, runs/17 |
 | coverage | 90% of lines and of branches | 100% of lines, 99.8% of branches | runs/17 (sign-off) |
 | mutants caught | 26 of 30, 14 of 20 in control logic | 30 of 30, 19 of 20; 109 survives in sign-off and is proved equivalent by `tests/walk_owner/prove.sh` | runs/17 (sign-off), runs/05 |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS on run 17's database: 30 checks pass; frozen, antenna, levels and record not applicable (record written by that run) | runs/17 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS in `make signoff` of the release commit and with `--release`: 31 checks pass, frozen, antenna and levels not applicable; run 17's database, rebuilt unchanged | runs/18, runs/17 |
 
 Figures that involve the SRAM macros rest on their typical-only timing views
 and are estimates.
 
-**Release 1.0.** This commit is release 1.0 of `hsb`, tagged `v1.0`. The
-release is built by `make signoff` from a clean checkout of this commit
-(build/ empty) and then judged by `signoff run signoff/hsb.toml --release`;
-both runs are recorded as run 18 in `runs/`, in the commit that follows
-the tag. The flow's inputs are unchanged since run 17, which was `make
-signoff` from a clean checkout of commit `14b3ca9`, and the flow repeats
-exactly at 14 threads (runs 15, 16 and 17 agree through global route), so
-the figures above are run 17's; runs/18 says whether the release build
-gave the same.
+**Release 1.0** is tagged `v1.0` on commit `6dc88be`. Run 18 (runs/18) is
+`make signoff` from a clean checkout of that commit with an empty build/:
+the flow to GDS with the ECO stage, SIGNOFF PASS in its own sign-off step
+(31 checks pass; frozen, antenna and levels not applicable), and our scan
+shift, clock, SLVT, four-state, clock switch, rate probe and floorplan
+checks passing on its database. `signoff run signoff/hsb.toml --release`
+on the same build then gave SIGNOFF PASS with the same 31 checks. The
+build repeated run 17 exactly (same netlist, GDS equal but for its header
+dates, SPEF equal but for the date line, 125 of sign-off's 126 figures
+equal, the other a run time), so the figures above, made by run 17 from
+commit `14b3ca9` with the same flow inputs, are release 1.0's.
 
-The design is **signed off** on run 17's database: SIGNOFF PASS for `hsb`
-in `fast`, `powersave` and `shift` at the slow, typical and fast corners,
-with the record in `runs/signoff.csv`. Run 17's own sign-off step failed
-only on the project's files (the views of run 14, a pending row with
-nothing left under it, the record of run 10); commits `8acfbfb` and
-`ab2d62f` renewed them without touching the flow's inputs, and sign-off on
-the same build then passed. This commit holds run 17's views, the empty
-pending list and run 17's record. Our scan shift, clock, SLVT, four-state,
+The design is **signed off**: SIGNOFF PASS for `hsb` in `fast`,
+`powersave` and `shift` at the slow, typical and fast corners, with run
+17's record in `runs/signoff.csv`. (Run 17's own sign-off step had failed
+only on the project's files, the views of run 14, a pending row with
+nothing left under it and the record of run 10; commits `8acfbfb` and
+`ab2d62f` renewed them without touching the flow's inputs.) Our scan shift, clock, SLVT, four-state,
 clock switch, rate probe and floorplan checks pass on run 17's database and
 run inside `make signoff`. Nothing is pending in `signoff/pending`.
 
-Open items and known weaknesses (each listed in runs/17):
+Open items and known weaknesses (listed in runs/17 and runs/18):
 - Every figure through the SRAM macros rests on their typical-only timing
   views and is an estimate, in the Liberty views too.
 - The sign-off's DRC deck ran on 118 of the layout's 588 windows
   (run 17); the other windows were not checked.
 - Equivalence leaves `scan_out` unchecked and rests two compare points on
   random simulation.
-- Sign-off's `clock_skew_ns` (157.4 ps in run 17) has no limit and is not
-  explained in our notes.
+- Sign-off's `clock_skew_ns` (157.4 ps) has no limit. It is the spread of
+  `scan_clk` over both trees in `shift`, which are not balanced against
+  each other (*Issoudun-HSB integration*, Clocks).
 - The integration SDC names a port register's clock pin as
   `-reference_pin`, so it changes whenever the tree changes.
 - The ECO route learns one blocked pin per try (about 20 minutes of the
