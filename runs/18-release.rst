@@ -55,6 +55,10 @@ What matches run 17
 * Of the 126 figures in sign-off's report, 125 equal run 17's. The one that
   differs is the RTL simulation's run time (12.1 s against 13.0 s).
 
+At placement: 67,327 cells and 9,838 um2 without taps and macros (counted
+by a short odb script on ``4_place.odb``, not committed), which with the
+macros' 12,149 um2 is 53.0% of the L's 41,488 um2 core.
+
 So every figure of run 17's record stands for release 1.0: setup +3.3 ps
 in ``fast`` and +13.6 ps in ``powersave`` at the slow corner, hold +3.4 ps
 at the fast corner in every mode, clock slew 51.39 ps at the typical

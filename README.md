@@ -10,34 +10,35 @@ outline and three signoff modes (`fast`, `powersave`, `shift`).
 
 ![routed hsb, run 17](doc/images/hsb_routed.png)
 
-| target | limit | measured | run |
+| target | limit | measured | run (commit) |
 |---|---|---|---|
-| core clock, `fast`, setup | 941.18 ps | WNS +3.3 ps at the slow corner, extracted | runs/17 |
-| core clock, `powersave`, setup | 1356.34 ps | WNS +13.6 ps at the slow corner, extracted (an output port; +15.5 ps inside the block) | runs/17 |
-| hold, all three modes | 0 ps | +3.4 ps at the fast corner in every mode, +16.6 ps at the typical corner | runs/17 |
-| core insertion delay, both functional modes | 350 ps (the plan's split: switch 85, tree 265) | 343.4 ps in `fast`, 344.0 ps in `powersave` (switch 82.2 and 82.8 ps, tree 193.4 to 261.2 ps) at the slow corner; 242.6 and 242.5 ps at the fast corner; extracted | runs/17 |
-| core skew, both functional modes | 80 ps | 67.8 ps at the slow corner, 58.3 ps at the fast corner, extracted | runs/17 |
-| fabric insertion and skew | 350 ps, 80 ps | 148.6 ps, 13.9 ps at the slow corner, extracted | runs/17 |
-| clock ports | a buffer ahead of every register and gate | every clock port drives one SLVT buffer | runs/17 |
-| clock slew at the registers | 60 ps at the typical corner (sign-off) | 51.39 ps, 0 of 11,155 clock pins over | runs/17 |
-| slew | 320 ps | no pin over at any corner (worst 286.4 ps at the slow corner) | runs/17 |
-| placed instances | about 67,000 at placement, 75,000 after trees and repairs (the corrected plan; first 50,000) | 67,327 at placement, 72,406 in the final database, plus taps, fill and 14 macros | runs/table |
-| utilization | 53% at first placement | 53.0% at placement | runs/12 |
-| SLVT share | at most 28% | 3.24% (2,347 of 72,406 cells) | runs/17 |
-| hits, LLRs per core cycle | at least 32 | 32.00 (2,048 beats in 2,048 cycles) | bench `test=workload` |
-| hit latency, core cycles | at most 7 | 6, from the `dm_` handshake to the decoder taking the beat | bench `test=workload` |
-| global route overflow | 0 | 0 | runs/17 |
-| detailed route violations | 0 | 0 after the detailed route and 0 after the ECO's route | runs/17 |
-| DRC | no class of error beyond a stock block's | 0 judged markers; 185,300 in 17 rules that stock blocks break too (118 of 588 windows) | runs/17 |
-| static IR drop per rail | 3% | 2.11% VDD, 2.32% VSS, worst at the tag arrays (feed points at 24 and 29 bump sites) | runs/17 |
-| scan chains | 16 | 16, shifted clean by `scripts/scan_shift.sh` on the final database | runs/17 |
-| rate changes | no lost or reordered beat, no pulse under half a `clk_hi` period | 8 changes under load pass on the RTL and on the synthesized and final netlists; shortest pulse 471.0 ps in zero-delay simulation | bench `test=rate`, `tb/rate_probe.sh`, runs/17 |
-| coverage | 90% of lines and of branches | 100% of lines, 99.8% of branches | runs/17 (sign-off) |
-| mutants caught | 26 of 30, 14 of 20 in control logic | 30 of 30, 19 of 20; 109 survives in sign-off and is proved equivalent by `tests/walk_owner/prove.sh` | runs/17 (sign-off), runs/05 |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS in `make signoff` of the release commit and with `--release`: 31 checks pass, frozen, antenna and levels not applicable; run 17's database, rebuilt unchanged | runs/18, runs/17 |
+| core clock, `fast`, setup | 941.18 ps | WNS +3.3 ps at the slow corner, extracted | runs/17 (`14b3ca9`) |
+| core clock, `powersave`, setup | 1356.34 ps | WNS +13.6 ps at the slow corner, extracted (an output port; +15.5 ps inside the block) | runs/17 (`14b3ca9`) |
+| hold, all three modes | 0 ps | +3.4 ps at the fast corner in every mode, +16.6 ps at the typical corner | runs/17 (`14b3ca9`) |
+| core insertion delay, both functional modes | 350 ps (the plan's split: switch 85, tree 265) | 343.4 ps in `fast`, 344.0 ps in `powersave` (switch 82.2 and 82.8 ps, tree 193.4 to 261.2 ps) at the slow corner; 242.6 and 242.5 ps at the fast corner; extracted | runs/17 (`14b3ca9`) |
+| core skew, both functional modes | 80 ps | 67.8 ps at the slow corner, 58.3 ps at the fast corner, extracted | runs/17 (`14b3ca9`) |
+| fabric insertion and skew | 350 ps, 80 ps | 148.6 ps, 13.9 ps at the slow corner, extracted | runs/17 (`14b3ca9`) |
+| clock ports | a buffer ahead of every register and gate | every clock port drives one SLVT buffer | runs/17 (`14b3ca9`) |
+| clock slew at the registers | 60 ps at the typical corner (sign-off) | 51.39 ps, 0 of 11,155 clock pins over | runs/17 (`14b3ca9`) |
+| slew | 320 ps | no pin over at any corner (worst 286.4 ps at the slow corner) | runs/17 (`14b3ca9`) |
+| placed instances | about 67,000 at placement, 75,000 after trees and repairs (the corrected plan; first 50,000) | 67,327 at placement, 72,406 in the final database, plus taps, fill and 14 macros | runs/18 (`6dc88be`) |
+| utilization | 53% at first placement | 53.0% at placement | runs/18 (`6dc88be`) |
+| SLVT share | at most 28% | 3.24% (2,347 of 72,406 cells) | runs/17 (`14b3ca9`) |
+| hits, LLRs per core cycle | at least 32 | 32.00 (2,048 beats in 2,048 cycles) | bench `test=workload`, in sign-off of runs/18 (`6dc88be`) |
+| hit latency, core cycles | at most 7 | 6, from the `dm_` handshake to the decoder taking the beat | bench `test=workload`, in sign-off of runs/18 (`6dc88be`) |
+| global route overflow | 0 | 0 | runs/17 (`14b3ca9`) |
+| detailed route violations | 0 | 0 after the detailed route and 0 after the ECO's route | runs/17 (`14b3ca9`) |
+| DRC | no class of error beyond a stock block's | 0 judged markers; 185,300 in 17 rules that stock blocks break too (118 of 588 windows) | runs/17 (`14b3ca9`) |
+| static IR drop per rail | 3% | 2.11% VDD, 2.32% VSS, worst at the tag arrays (feed points at 24 and 29 bump sites) | runs/17 (`14b3ca9`) |
+| scan chains | 16 | 16, shifted clean by `scripts/scan_shift.sh` on the final database | runs/17 (`14b3ca9`) |
+| rate changes | no lost or reordered beat, no pulse under half a `clk_hi` period | 8 changes under load pass on the RTL and on the synthesized and final netlists; shortest pulse 471.0 ps in zero-delay simulation | bench `test=rate`, `tb/rate_probe.sh`, runs/17 (`14b3ca9`), runs/18 (`6dc88be`) |
+| coverage | 90% of lines and of branches | 100% of lines, 99.8% of branches | runs/18 (`6dc88be`, sign-off) |
+| mutants caught | 26 of 30, 14 of 20 in control logic | 30 of 30, 19 of 20; 109 survives in sign-off and is proved equivalent by `tests/walk_owner/prove.sh` | runs/18 (`6dc88be`, sign-off), runs/05 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS in `make signoff` of the release commit and with `--release`: 31 checks pass, frozen, antenna and levels not applicable; run 17's database, rebuilt unchanged | runs/18 (`6dc88be`), runs/17 (`14b3ca9`) |
 
 Figures that involve the SRAM macros rest on their typical-only timing views
-and are estimates.
+and are estimates. Run 18 (`6dc88be`, release 1.0) rebuilt run 17's
+database unchanged, so each figure of run 17 is also run 18's.
 
 **Release 1.0** is tagged `v1.0` on commit `6dc88be`. Run 18 (runs/18) is
 `make signoff` from a clean checkout of that commit with an empty build/:
