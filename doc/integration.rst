@@ -224,8 +224,10 @@ with the block at 102.5 mW:
 
 .. figure:: images/hsb_ir_drop.png
 
-   Static IR drop in run 17, from sign-off's pin voltages, with ``VDD`` on
-   the left and ``VSS`` on the right, coloured from blue at 0% to red at 5%.
+   Static IR drop in run 18 (release 1.0, the same database as run 17),
+   drawn by ``scripts/ir_map.py`` from sign-off's pin voltages. The colour
+   scale ends at the 3% limit, and grey marks areas without cell pins (the
+   macros and their channels).
 
 The block's drop is counted from the bump sites as ideal sources. The drop
 in the chip's bumps, package and any chip grid up to these sites adds to it,

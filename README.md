@@ -40,7 +40,9 @@ Figures that involve the SRAM macros rest on their typical-only timing views
 and are estimates. Run 18 (`6dc88be`, release 1.0) rebuilt run 17's
 database unchanged, so each figure of run 17 is also run 18's.
 
-**Release 1.0** is tagged `v1.0` on commit `6dc88be`. Run 18 (runs/18) is
+**Release 1.0** is commit `6dc88be`. Its tag `v1.0` is made locally at
+release and does not travel with the landed history, so the Releases table
+below names the commit. Run 18 (runs/18) is
 `make signoff` from a clean checkout of that commit with an empty build/:
 the flow to GDS with the ECO stage, SIGNOFF PASS in its own sign-off step
 (31 checks pass; frozen, antenna and levels not applicable), and our scan
@@ -91,6 +93,13 @@ sign-off compares them with those just built; those committed now are run
 17's. *Issoudun-HSB integration* describes them, and *Issoudun-HSB rate
 switch* the rate change sequence.
 
+## Releases
+
+| version | commit | run record | what changed |
+|---|---|---|---|
+| 1.0 | `6dc88be` | `runs/18-release.rst` (built by run 18, the same build as run 17) | first signed-off release: the full block with its 14 SRAM macros on the L outline, SIGNOFF PASS in all three modes at every corner |
+| 1.1 | in progress, no commit yet | none yet | power recovery: clock gates on the SRAM macro clocks, and power judged on a window of the sustained-hit phase |
+
 ## Layout of the repository
 
 | folder | contents |
@@ -122,7 +131,7 @@ Verilator, Icarus Verilog, KLayout, and `rumur` for the models.
 | `bash scripts/scan_shift.sh [db]` | scan shift simulation through all 16 chains |
 | `openroad -exit -no_init scripts/clock_report.tcl` | skew and insertion delay per domain and mode |
 | `make clocks slvt` | the clock report and the SLVT share on the final database |
-| `$PYTHON_EXE scripts/ir_map.py` | an IR drop map from a sign-off run's pin voltages |
+| `python scripts/ir_map.py RUN --label "run N, ..." --out doc/images/hsb_ir_drop.png` | the labelled IR drop map of both rails from a sign-off run folder (needs matplotlib, which CI does not install; not run in CI) |
 | `openroad -exit -no_init scripts/grid_drop.tcl` | static drop of a database's grid, or of another grid drawn in its place (`GRID_DEFINITION`), under the instance power of an earlier sign-off run (`GRID_POWER`); an estimate for choosing a grid |
 | `make views` | the hand-off views from the final database; `make copy-views` refreshes `views/` |
 | `bash tb/rate_probe.sh [netlist]` | the rate change bench with a probe on `core_clk`, on the RTL or a netlist; `--self-test` must report short pulses |
