@@ -6,6 +6,13 @@ synth = "build/hsb/1_synth.v"
 odb = "build/hsb/6_final.odb"
 gds = "build/hsb/6_final.gds"
 
+# POWER
+# Power is judged on the sustained hits of the workload run, 20 core cycles inside
+# each end of that phase. scripts/hit_window.sh finds the phase and prints these times.
+[power]
+from_ns = 1507
+to_ns = 3391
+
 # MODES
 [[mode]]
 name = "fast"
