@@ -592,12 +592,14 @@ module hsb
   );
 
   hsb_tag_ram u_tag_ram (
-    .clk   (core_clk),
-    .read  (tag_read),
-    .write (tag_write),
-    .addr  (tag_addr),
-    .wdata (tag_wdata),
-    .rdata (tag_rdata)
+    .clk     (core_clk),
+    .rst_n   (core_rst_sync_n),
+    .scan_en (scan_en),
+    .read    (tag_read),
+    .write   (tag_write),
+    .addr    (tag_addr),
+    .wdata   (tag_wdata),
+    .rdata   (tag_rdata)
   );
 
   // MISSES AND LINE TRANSFERS
@@ -766,6 +768,7 @@ module hsb
   );
 
   hsb_async_fifo u_wb_fifo (
+    .scan_en  (scan_en),
     .wr_clk   (core_clk),
     .wr_rst_n (core_rst_sync_n),
     .wr_clear (wb_wr_clear),
@@ -781,6 +784,7 @@ module hsb
   );
 
   hsb_async_fifo u_fill_fifo (
+    .scan_en  (scan_en),
     .wr_clk   (fab_clk_tree),
     .wr_rst_n (fab_rst_sync_n),
     .wr_clear (fill_wr_clear),

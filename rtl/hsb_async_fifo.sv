@@ -1,5 +1,7 @@
 // Two-clock 128 x 64 FIFO on the register file macro, with Gray pointers and a first-word fall-through output.
 module hsb_async_fifo (
+  input  logic        scan_en,
+
   // Write side
   input  logic        wr_clk,
   input  logic        wr_rst_n,
@@ -69,15 +71,19 @@ module hsb_async_fifo (
   logic [63:0] ram_data;
   logic [7:0] rd_binary_q;
 
+  // Each side's clock runs only for its request, and throughout its reset.
   hsb_fifo_ram u_ram (
-    .wclk  (wr_clk),
-    .wen   (push),
-    .waddr (wr_binary_q[6:0]),
-    .wdata (wr_data),
-    .rclk  (rd_clk),
-    .ren   (ram_read),
-    .raddr (rd_binary_q[6:0]),
-    .rdata (ram_data)
+    .scan_en     (scan_en),
+    .wclk        (wr_clk),
+    .wclk_enable (wr_valid | !wr_rst_n),
+    .wen         (push),
+    .waddr       (wr_binary_q[6:0]),
+    .wdata       (wr_data),
+    .rclk        (rd_clk),
+    .rclk_enable (ram_read | !rd_rst_n),
+    .ren         (ram_read),
+    .raddr       (rd_binary_q[6:0]),
+    .rdata       (ram_data)
   );
 
   // READ SIDE

@@ -114,6 +114,7 @@ module hsb_bank_ctrl
   logic [BANKS-1:0]       fill_bank_hot;
   logic [BANKS-1:0]       fill_hot;
   logic [BANKS-1:0]       bank_enable;
+  logic [BANKS-1:0]       bank_request;
   logic [BANKS-1:0]       bank_write;
   logic [BANKS*ADDR_BITS-1:0] bank_addr;
   logic [BANKS*WORD_BITS-1:0] bank_wdata;
@@ -214,13 +215,26 @@ module hsb_bank_ctrl
       | ({WORD_BITS{!combine_pending[b]}} & fill_data);
   end
 
+  // BANK CLOCK ENABLES
+  // The gate of a bank opens for any access that its registers can ask for
+  // this cycle. The arbitration that decides bank_enable arrives too late for
+  // the gate's latch, so ce_in keeps the exact enable.
+  assign bank_request = ({BANKS{s3_read_wanted}} & s3_bank_hot)
+                      | buffer_used
+                      | s7_bank_hot
+                      | ({BANKS{fill_valid}} & fill_bank_hot)
+                      | ({BANKS{wbr_valid}} & wbr_bank_hot)
+                      | {BANKS{!rst_n}};
+
   hsb_data_bank u_data_bank (
-    .clk    (clk),
-    .enable (bank_enable),
-    .write  (bank_write),
-    .addr   (bank_addr),
-    .wdata  (bank_wdata),
-    .rdata  (bank_rdata)
+    .clk          (clk),
+    .scan_en      (scan_en),
+    .clock_enable (bank_request),
+    .enable       (bank_enable),
+    .write        (bank_write),
+    .addr         (bank_addr),
+    .wdata        (bank_wdata),
+    .rdata        (bank_rdata)
   );
 
   // WRITE BUFFERS
@@ -479,6 +493,7 @@ module hsb_bank_ctrl
     if (rst_n) begin
       assert (!room_wide[4]);
       assert (!(|(push & buffer_full & ~drain)));
+      assert (!(|(bank_enable & ~bank_request)));
     end
   end
 

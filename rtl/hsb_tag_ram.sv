@@ -1,6 +1,8 @@
 // Four tag arrays, one per way, sharing one address.
 module hsb_tag_ram (
   input  logic           clk,
+  input  logic           rst_n,
+  input  logic           scan_en,
   input  logic           read,          // all four ways
   input  logic [3:0]     write,         // per way
   input  logic [5:0]     addr,
@@ -8,8 +10,20 @@ module hsb_tag_ram (
   output logic [111:0]   rdata          // way w at [28w+27:28w]
 );
 
+  // CLOCK GATES
+  logic [3:0] way_clk;
+
+  for (genvar w = 0; w < 4; w++) begin : g_gate
+    hsb_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (read | write[w] | !rst_n),
+      .test_enable (scan_en),
+      .gclk        (way_clk[w])
+    );
+  end
+
   fakeram7_64x28 u_way0 (
-    .clk     (clk),
+    .clk     (way_clk[0]),
     .ce_in   (read | write[0]),
     .we_in   (write[0]),
     .addr_in (addr),
@@ -18,7 +32,7 @@ module hsb_tag_ram (
   );
 
   fakeram7_64x28 u_way1 (
-    .clk     (clk),
+    .clk     (way_clk[1]),
     .ce_in   (read | write[1]),
     .we_in   (write[1]),
     .addr_in (addr),
@@ -27,7 +41,7 @@ module hsb_tag_ram (
   );
 
   fakeram7_64x28 u_way2 (
-    .clk     (clk),
+    .clk     (way_clk[2]),
     .ce_in   (read | write[2]),
     .we_in   (write[2]),
     .addr_in (addr),
@@ -36,7 +50,7 @@ module hsb_tag_ram (
   );
 
   fakeram7_64x28 u_way3 (
-    .clk     (clk),
+    .clk     (way_clk[3]),
     .ce_in   (read | write[3]),
     .we_in   (write[3]),
     .addr_in (addr),
