@@ -45,6 +45,29 @@ foreach inst [$block getInsts] {
   }
 }
 
+# SRAM CLOCK GATES
+# A gate whose one load is an SRAM clock pin stands at that pin, in its
+# pair's channel, where release 1.0 had the pin's own BUFx16f leaf. An
+# ICGx8DC drives the pin's 25 fF in 33 ps at the slow corner, as the leaf
+# did; an ICGx5 took 51 ps.
+set sram_gate_master ICGx8DC_ASAP7_75t_SL
+set sram_gates 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {![gates_sram $inst]} {
+    continue
+  }
+  $inst swapMaster [$db findMaster $sram_gate_master]
+  set pin [lindex [lmap iterm [[[$inst findITerm GCLK] getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
+  lassign [centre [$pin getBBox]] x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  incr sram_gates
+}
+puts "SRAM clock gates: $sram_gates at their pins, $sram_gate_master"
+
 # CLOCK PORTS
 # Each clock port drives one buffer at the pin and nothing else. The switch
 # legs' registers and gates then sit on a tree, and the buffer's delay
@@ -82,9 +105,36 @@ detailed_placement
 # Leaf buffers and clock gates stand side by side at the lowest level. Up
 # to 8 branches are left on the root buffer. A core leaf is a BUFx16f with
 # at most 14 registers: run 14's BUFx12 leaves with 20 took 42 ps and held
-# the latest registers, and the core insertion was 362 ps extracted.
-grow_tree core_clk_trunk BUFx16f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL 14 10 8
-grow_tree fab_clk_trunk BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL 20 10 8
+# the latest registers, and the core insertion was 362 ps extracted. The
+# SRAM gates of a facing pair share a first-level branch of their own: with
+# four to a branch, the tree above put one bank 33 ps after the others.
+grow_tree core_clk_trunk BUFx16f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL 14 10 8 2
+grow_tree fab_clk_trunk BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL 20 10 8 2
+
+# The branch of a pair of SRAM gates stands halfway between the gates and
+# its driver, so that the long wire from the branch above is cut in two.
+# With the branch at the gates, the banks at the far end of the west leg
+# came 12 ps after their release 1.0 leaves on the placement estimate, and
+# the latest of all sinks. Halfway, they come 4 ps after those leaves and
+# 3 ps before the latest register.
+foreach inst [$block getInsts] {
+  if {![regexp {_branch1_\d+$} [$inst getName]]} {
+    continue
+  }
+  set gates {}
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend gates [$iterm getInst]
+    }
+  }
+  if {[lsearch -not -exact [lmap gate $gates {expr {[string match ICG* [[$gate getMaster] getName]] && [gates_sram $gate]}}] 1] >= 0} {
+    continue
+  }
+  set driver [[[[$inst findITerm A] getNet] getFirstOutput] getInst]
+  lassign [$inst getLocation] x y
+  lassign [$driver getLocation] driver_x driver_y
+  $inst setLocation [expr {($x + $driver_x) / 2}] [expr {($y + $driver_y) / 2}]
+}
 detailed_placement
 
 # SCAN CHAINS

@@ -156,7 +156,8 @@ $(RESULTS)/4_cts.odb: $(RESULTS)/4_place.odb $(STAMPS)/cts.hash
 	$(call repair_stage,powersave,4_2_shift,4_3_powersave)
 	$(call repair_stage,fast,4_3_powersave,4_cts)
 	$(foreach mode,fast powersave shift,$(call stage_timing,$@,$(mode),,4_cts)$(newline))
-	CLOCK_DB=$@ CLOCK_SPEF= $(OPENROAD) -exit -no_init $(CURDIR)/scripts/clock_report.tcl > $(RESULTS)/reports/4_cts_clocks.rpt || true
+	CLOCK_DB=$@ CLOCK_SPEF= CLOCK_MACRO_WINDOW=$(CURDIR)/scripts/clock_window_tree.txt \
+	  $(OPENROAD) -exit -no_init $(CURDIR)/scripts/clock_report.tcl > $(RESULTS)/reports/4_cts_clocks.rpt || true
 
 # ROUTING
 $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(STAMPS)/grt.hash

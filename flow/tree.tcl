@@ -243,6 +243,17 @@ proc remove_tree_buffer {inst} {
   odb::dbNet_destroy $output
 }
 
+# Whether a clock gate's one load is an SRAM clock pin.
+proc gates_sram {inst} {
+  set loads {}
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return [expr {[llength $loads] == 1 && [[[[lindex $loads 0] getInst] getMaster] isBlock]}]
+}
+
 # OWN TREE
 # Creates a buffer at the centre of a group of pins, which it then drives on
 # a net of its own. Its input stays on the net that the pins were on. The
@@ -278,10 +289,11 @@ proc drive_group {group master_name name} {
 # with the registers behind them. Each level above takes groups of at most
 # the next of branch_sizes (the last repeats), until top_size or fewer are
 # left on the root net.
-proc grow_tree {root leaf_master sram_master branch_master leaf_size branch_sizes top_size} {
+proc grow_tree {root leaf_master sram_master branch_master leaf_size branch_sizes top_size {sram_branch_size 4}} {
   set root_net [[ord::get_db_block] findNet $root]
   set registers {}
   set srams {}
+  set sram_gates {}
   set level {}
   foreach iterm [$root_net getITerms] {
     set master [[$iterm getInst] getMaster]
@@ -289,13 +301,15 @@ proc grow_tree {root leaf_master sram_master branch_master leaf_size branch_size
       continue
     } elseif {[$master isBlock]} {
       lappend srams $iterm
+    } elseif {[string match ICG* [$master getName]] && [gates_sram [$iterm getInst]]} {
+      lappend sram_gates $iterm
     } elseif {[string match ICG* [$master getName]]} {
       lappend level $iterm
     } else {
       lappend registers $iterm
     }
   }
-  set gates [llength $level]
+  set gates [expr {[llength $level] + [llength $sram_gates]}]
 
   set index 0
   foreach group [split_pins $registers $leaf_size] {
@@ -307,17 +321,21 @@ proc grow_tree {root leaf_master sram_master branch_master leaf_size branch_size
   }
   set report "$root: [llength $registers] registers on $index leaves, [llength $srams] SRAM pins, $gates clock gates"
 
+  # The gates of a row of SRAMs share a first-level branch of their own, at
+  # their pins, so that no branch of registers pulls it away from them.
   set depth 1
-  while {[llength $level] > $top_size} {
+  set sram_groups [expr {[llength $sram_gates] ? [split_pins $sram_gates $sram_branch_size] : {}}]
+  while {[llength $level] + [llength $sram_groups] > $top_size} {
     set next {}
     set index 0
     set branch_size [lindex $branch_sizes [expr {min($depth, [llength $branch_sizes]) - 1}]]
-    foreach group [split_pins $level $branch_size] {
+    foreach group [concat [split_pins $level $branch_size] $sram_groups] {
       lappend next [drive_group $group $branch_master ${root}_branch${depth}_$index]
       incr index
     }
     append report ", $index buffers at level $depth"
     set level $next
+    set sram_groups {}
     incr depth
   }
   puts "$report, [llength $level] on the root"

@@ -175,7 +175,53 @@ foreach {domain clock root} {core core_clk u_clock_switch.u_mux_test.u_ao/Y fabr
     continue
   }
 
+  # SRAM clock pins against the window that the tree gave them before, when
+  # one is given for this mode, corner and domain.
+  set window {}
+  if {[info exists ::env(CLOCK_MACRO_WINDOW)]} {
+    set handle [open $::env(CLOCK_MACRO_WINDOW)]
+    foreach line [split [read $handle] \n] {
+      if {[regexp {^\s*(#|$)} $line]} {
+        continue
+      }
+      if {[llength $line] != 5 || ![string is double [lindex $line 3]] || ![string is double [lindex $line 4]]} {
+        puts "FAIL $mode $corner $domain: unparsed window line '$line'"
+        set failed 1
+        continue
+      }
+      if {[lrange $line 0 2] eq [list $mode $corner $domain]} {
+        set window [lrange $line 3 4]
+      }
+    }
+    close $handle
+    if {![llength $window]} {
+      puts "FAIL $mode $corner $domain: no SRAM window for it in $::env(CLOCK_MACRO_WINDOW)"
+      set failed 1
+    }
+  }
+  set macros {}
+  foreach pin $sinks {
+    if {[string match fake* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      lappend macros [list [arrival $pin $clock rise] [get_full_name $pin]]
+    }
+  }
+  foreach entry [lsort -real -index 0 [lsort -unique $macros]] {
+    lassign $entry time name
+    set verdict ""
+    if {[llength $window] && ($time < [lindex $window 0] || $time > [lindex $window 1])} {
+      set verdict [format " outside %.1f to %.1f ps" {*}$window]
+      puts [format "FAIL %s %s %s: SRAM pin %s at %.1f ps%s" $mode $corner $domain $name $time $verdict]
+      set failed 1
+    }
+    puts [format "  sram %.1f ps at %s%s" $time $name $verdict]
+  }
+
   set insertion [lindex $latest 0]
+  if {[info exists ::env(CLOCK_WINDOW_WRITE)]} {
+    set handle [open $::env(CLOCK_WINDOW_WRITE) a]
+    puts $handle [format "%s %s %s %.1f %.1f" $mode $corner $domain [lindex $earliest 0] $insertion]
+    close $handle
+  }
   set skew [expr {$insertion - [lindex $earliest 0]}]
   set tree [expr {$insertion - $switch}]
   puts [format "clock %s %s %s: %d sinks, switch %.1f ps, tree %.1f to %.1f ps, insertion %.1f ps, skew %.1f ps (%s)" \
