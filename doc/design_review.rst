@@ -174,6 +174,72 @@ Second review
      - Every fill uses ARID 0, so bursts return whole and in order.
      - ``test=review2``; ``test=misses``; line model
 
+Release 1.1 review
+------------------
+
+The power recovery of release 1.1 was read once against the plan, before
+any of it was built. Each row is a case that failed on the plan as it then
+stood.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - A bank's clock gate takes the bank's chip enable. In ``fast`` at the
+       slow corner, a beat at S3 reading bank 0 sets that enable through the
+       S3/S4 address compare and the buffer-full hold, with 17.5 ps to
+       ``ce_in`` at first placement, and the gate's enable must arrive a gate
+       delay and its setup earlier, about 50 ps short.
+     - high
+     - The gate's enable is the bank's request decoded from registers only
+       (the S3 beat's bank, the write buffer, the S7 write, the fill and
+       writeback words), a superset of the chip enable, which stays exact on
+       ``ce_in``. An assertion in the bank controller holds the chip enable
+       inside the request. The gate stands in the pair channel at the clock
+       pin.
+     - setup at the gate enables on the tree database of run 20 (+176.1 ps
+       at the banks, +5.0 ps at the tag arrays); the bench with the gates in
+       the RTL (12 of 12)
+   * - P2
+     - A gate added in series at a bank's clock pin. In ``fast`` at the slow
+       corner, a one-load gate adds about 50 ps over the leaf buffer at the
+       far banks against 6.6 ps of insertion headroom (343.4 of 350 ps), and
+       about 22 ps less hold at the fast corner on about 1,100 bank inputs
+       against +3.4 ps.
+     - high
+     - The gate replaces the bank's leaf buffer at the same level. An
+       ICGx8DC drives the pin in 33 ps, as the BUFx16f did (an ICGx5 took
+       51 ps), and each facing pair has a first-level branch of its own,
+       halfway to its driver.
+     - the clock report on the tree database of run 20: every SRAM clock pin
+       inside release 1.0's window at both corners; hold at the fast corner
+   * - P3
+     - Tree buffers downsized to the slew limit. Core leaves between run 14's
+       (68.96 ps slew, 362.0 ps) and run 17's (51.39 ps, 343.4 ps) give about
+       352 ps of insertion in ``fast`` at the slow corner, for about 1 mW.
+     - medium
+     - Insertion and skew stay the sizing rule. Only leaves and branches
+       whose sinks are early by more than the added delay are downsized, and
+       the trunk stays.
+     - the clock report
+   * - P4
+     - Power judged over the whole workload run. About half of the run is
+       reset, set-up and prefetch fills, where gated macros idle anyway, so
+       with bank gates alone the whole-run figure falls to about 83 mW while
+       the sustained hits stay at about 85 mW.
+     - medium
+     - Power is judged on a window inside the hit phase of the locked run
+       (1507 to 3391 ns, from ``scripts/hit_window.sh``), release 1.0 is
+       measured again on it, and the whole-run figure is reported beside it.
+     - sign-off's power figure on the window for both releases (run 19,
+       106.5 mW for release 1.0)
+
 Protocol models
 ---------------
 

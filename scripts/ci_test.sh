@@ -41,6 +41,16 @@ floorplan_fault() {
     && grep -q "FAIL notch_wires: .*dm_valid" "$log" && grep -q "FAIL signal_layers: .*dm_valid" "$log"
 }
 
+# The power window of the sign-off configuration must be the one that the
+# workload run gives now.
+power_window() {
+  local found configured
+  found=$(bash scripts/hit_window.sh | sed -n 's/^\(from_ns\|to_ns\) = \([0-9]*\)$/\2/p' | paste -sd' ') || return 1
+  configured=$(python3 -c 'import tomllib; power = tomllib.load(open("signoff/hsb.toml", "rb"))["power"]; print(power["from_ns"], power["to_ns"])') || return 1
+  echo "window of the run: ${found:-none}; configured: $configured"
+  [ -n "$found" ] && [ "$found" = "$configured" ]
+}
+
 # FUNCTION AND FLOW TO GLOBAL PLACEMENT
 # The mutants take minutes, so the function checks run beside the flow.
 mkdir -p build/ci
@@ -72,6 +82,8 @@ step fourstate_fault expect_fail bash scripts/fourstate.sh -DFOURSTATE_SKIP_RESE
 step walk_owner bash tests/walk_owner/prove.sh build/walk_owner
 step rate_probe bash tb/rate_probe.sh
 step rate_probe_fault bash tb/rate_probe.sh --self-test
+step power_window power_window
+step power_window_fault expect_fail env MARGIN_CYCLES=1100 bash scripts/hit_window.sh
 
 # CONSTRAINTS AND TAPS ON THE PLACED DATABASE
 if [ -f "$placed" ] && [[ " ${results[*]} " == *" PASS place "* ]]; then

@@ -28,20 +28,27 @@ done
 
 # BUILD
 # The flags are those of sign-off's bench, so that the run repeats its workload.
-rm -rf "$build/obj"
-if ! verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
-    -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --Mdir "$build/obj" --cc --main --exe \
-    --prefix Vbench --top-module hsb_hit_window -o bench --x-initial unique --x-assign unique \
-    --output-groups 4 --output-split-cfuncs 1000 -I"$root/tb" -I"$root/rtl" -I"$root" \
-    "${sources[@]}" > "$build/build.log" 2>&1; then
-  tail -n 20 "$build/build.log"
-  echo "FAIL hit_window: Verilator build"
-  exit 1
-fi
-if ! make -s -C "$build/obj" -f Vbench.mk -j 4 OPT_FAST=-O1 OPT_GLOBAL=-O1 OBJCACHE= > "$build/compile.log" 2>&1; then
-  tail -n 20 "$build/compile.log"
-  echo "FAIL hit_window: C++ compile"
-  exit 1
+# A build whose sources are unchanged is run again as it is.
+digest=$(cat "${sources[@]}" "$0" | sha256sum | cut -d' ' -f1)
+if [ -x "$build/obj/bench" ] && [ "$(cat "$build/sources.sha256" 2>/dev/null)" = "$digest" ]; then
+  echo "build: unchanged sources, $build/obj/bench kept"
+else
+  rm -rf "$build/obj" "$build/sources.sha256"
+  if ! verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+      -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --Mdir "$build/obj" --cc --main --exe \
+      --prefix Vbench --top-module hsb_hit_window -o bench --x-initial unique --x-assign unique \
+      --output-groups 4 --output-split-cfuncs 1000 -I"$root/tb" -I"$root/rtl" -I"$root" \
+      "${sources[@]}" > "$build/build.log" 2>&1; then
+    tail -n 20 "$build/build.log"
+    echo "FAIL hit_window: Verilator build"
+    exit 1
+  fi
+  if ! make -s -C "$build/obj" -f Vbench.mk -j 4 OPT_FAST=-O1 OPT_GLOBAL=-O1 OBJCACHE= > "$build/compile.log" 2>&1; then
+    tail -n 20 "$build/compile.log"
+    echo "FAIL hit_window: C++ compile"
+    exit 1
+  fi
+  echo "$digest" > "$build/sources.sha256"
 fi
 
 # RUN

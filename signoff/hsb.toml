@@ -13,6 +13,10 @@ gds = "build/hsb/6_final.gds"
 from_ns = 1507
 to_ns = 3391
 
+[[goal]]
+figure = "power_mw"
+max = 78
+
 # MODES
 [[mode]]
 name = "fast"
