@@ -153,6 +153,22 @@ set_dont_touch [get_cells {u_clock_switch.u_gate_hi.u_icg u_clock_switch.u_gate_
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FAST)
 estimate_parasitics -placement
+
+# TREE TRIM
+# The tree is sized for its latest sinks, so leaves and first-level
+# branches whose sinks come early are downsized. The 10 ps margin covers
+# the shift between the placement estimate and extraction at the latest
+# sinks (6.7 ps in run 17), and 60 ps is sign-off's clock pin slew, held
+# here at the slow corner. The trunk and the SRAM gate branches keep their
+# sizes.
+trim_tree core_clk_trunk core_clk slow 10 60 {
+  leaf {BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+  branch1 {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+}
+
+# The mean arrival has moved with the trim, and the port budgets with it.
+read_sdc $::env(SDC_FAST)
+estimate_parasitics -placement
 report_clock_latency -clock {core_clk fab_clk}
 report_worst_slack -max
 report_worst_slack -min

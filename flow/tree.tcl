@@ -340,3 +340,177 @@ proc grow_tree {root leaf_master sram_master branch_master leaf_size branch_size
   }
   puts "$report, [llength $level] on the root"
 }
+
+# TREE TRIM
+# Register and SRAM clock pins below a tree net, through buffers, inverters
+# and clock gates, each as an STA pin with its active edge and whether it
+# belongs to an SRAM.
+proc tree_sinks {net} {
+  set sinks {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {![$iterm isInputSignal]} {
+        continue
+      } elseif {[tree_cell $inst] || [string match ICG* [$master getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [$output getNet]
+          }
+        }
+      } elseif {[$master isSequential] || [$master isBlock]} {
+        set edge [expr {[regexp {^S?DFFL} [$master getName]] ? "fall" : "rise"}]
+        lappend sinks [list [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"] $edge [$master isBlock]]
+      }
+    }
+  }
+  return $sinks
+}
+
+# The latest arrival of each sink's active edge in one clock and scene, in
+# ps, by pin.
+proc sink_arrivals {sinks clock scene} {
+  # The path iterator reads the arrivals as they stand, so the search is
+  # brought up to date first.
+  worst_slack -max
+  set arrivals [dict create]
+  foreach sink $sinks {
+    lassign $sink pin edge
+    set edge_time [[sta::find_clock $clock] time $edge]
+    set latest ""
+    set paths [[lindex [$pin vertices] 0] path_iterator $edge max]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      lassign [split [$path tag]] - path_scene - path_clock
+      if {$path_scene eq $scene && $path_clock eq $clock} {
+        set time [expr {([$path arrival] - $edge_time) * 1e12}]
+        if {$latest eq "" || $time > $latest} {
+          set latest $time
+        }
+      }
+    }
+    $paths finish
+    if {$latest eq ""} {
+      error "$clock does not reach [get_full_name $pin] in $scene"
+    }
+    dict set arrivals $pin $latest
+  }
+  return $arrivals
+}
+
+# Whether a sink among pins arrives outside earliest to latest or has a
+# slew above slew_limit.
+proc outside_tree_window {pins arrivals earliest latest slew_limit} {
+  foreach pin $pins {
+    set arrival [dict get $arrivals $pin]
+    if {$arrival < $earliest || $arrival > $latest || [get_property $pin slew_max] > $slew_limit} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Downsizes leaves and low branches of a tree whose sinks are early. Each
+# buffer of a listed level, named as grow_tree names them, takes the
+# smallest size of its level's list with which every sink below it stays
+# inside the tree's window in the scene, from its earliest sink to margin
+# ps before its latest, with no sink slew above slew_limit ps. Buffers
+# above an SRAM clock pin, or with a sink already within margin of the
+# latest, keep their size. A level tries each size on all its remaining
+# buffers at once, and those that fail go back to their own size for the
+# next. A smaller buffer on a lighter net can be faster than the one it
+# replaces, so the earliest sink bounds the window as well.
+proc trim_tree {root clock scene margin slew_limit levels} {
+  set block [ord::get_db_block]
+  set start [clock seconds]
+  set sinks [tree_sinks [$block findNet $root]]
+  set arrivals [sink_arrivals $sinks $clock $scene]
+  set reference [tcl::mathfunc::max {*}[dict values $arrivals]]
+  set earliest [tcl::mathfunc::min {*}[dict values $arrivals]]
+  set below [dict create]
+  set original [dict create]
+  set changed [dict create]
+  set report "$root:"
+
+  foreach {level sizes} $levels {
+    set pending {}
+    foreach inst [$block getInsts] {
+      if {![regexp "^${root}_${level}_\\d+\$" [$inst getName]] || [[$inst getMaster] getName] in $sizes} {
+        continue
+      }
+      set own [tree_sinks [[$inst findITerm Y] getNet]]
+      set pins [lmap sink $own {lindex $sink 0}]
+      set latest [tcl::mathfunc::max {*}[lmap pin $pins {dict get $arrivals $pin}]]
+      if {[lsearch -index 2 $own 1] < 0 && $latest < $reference - $margin} {
+        lappend pending $inst
+        dict set below $inst $pins
+        dict set original $inst [[$inst getMaster] getName]
+      }
+    }
+
+    foreach size $sizes {
+      if {![llength $pending]} {
+        break
+      }
+      foreach inst $pending {
+        replace_cell [$inst getName] $size
+      }
+      estimate_parasitics -placement
+      set arrivals [sink_arrivals $sinks $clock $scene]
+
+      # The latest sink outside the trial sets the bound, so that a trial
+      # sink that has become the latest fails.
+      set others $arrivals
+      foreach inst $pending {
+        foreach pin [dict get $below $inst] {
+          dict unset others $pin
+        }
+      }
+      set bound [expr {min($reference, [tcl::mathfunc::max {*}[dict values $others]]) - $margin}]
+      set failed {}
+      foreach inst $pending {
+        if {[outside_tree_window [dict get $below $inst] $arrivals $earliest $bound $slew_limit]} {
+          replace_cell [$inst getName] [dict get $original $inst]
+          lappend failed $inst
+        } else {
+          dict set changed $inst $size
+        }
+      }
+      append report " [expr {[llength $pending] - [llength $failed]}] $level to $size,"
+      set pending $failed
+    }
+  }
+
+  # A buffer put back loads its driver again, so every change is checked
+  # once more on the tree as it now stands.
+  while {[dict size $changed]} {
+    estimate_parasitics -placement
+    set arrivals [sink_arrivals $sinks $clock $scene]
+    set bound [expr {min($reference, [tcl::mathfunc::max {*}[dict values $arrivals]]) - $margin}]
+    set reverted 0
+    dict for {inst size} $changed {
+      if {[outside_tree_window [dict get $below $inst] $arrivals $earliest $bound $slew_limit]} {
+        replace_cell [$inst getName] [dict get $original $inst]
+        dict unset changed $inst
+        incr reverted
+      }
+    }
+    if {!$reverted} {
+      break
+    }
+    append report " $reverted put back,"
+  }
+
+  puts [format "%s sinks %.1f to %.1f ps before, %.1f to %.1f ps after, %d s" $report $earliest $reference \
+    [tcl::mathfunc::min {*}[dict values $arrivals]] [tcl::mathfunc::max {*}[dict values $arrivals]] \
+    [expr {[clock seconds] - $start}]]
+  set sizes [dict create]
+  dict for {inst size} $changed {
+    dict set sizes [$inst getName] [list [dict get $original $inst] $size]
+  }
+  return $sizes
+}
