@@ -34,9 +34,16 @@ run stage reached            NUM_PROCESSES WNS (ps)   TNS     hold      overflow
 17  global route, repaired   48            +30.1      0       +10.0     0          --    72,382 10,598
 17  final, after ECO         48            +3.3       0       +3.4      0          0     72,406 10,600
 18  final, after ECO (1.0)   48            +3.3       0       +3.4      0          0     72,406 10,600
+20  placement (gates)        48            +0.8       0       not run   not run    --    67,208 9,853
+20  clock tree, repairs      48            0.0        0       -0.4 (2)  not run    --    --     --
+20  global route, repaired   48            +30.4      0       +10.0     0          --    72,183 --
+20  detailed route, stop (3) 48            not run    --      not run   0          36    --     --
+21  clock tree, trimmed      48            -0.3       -1.3    +3.6 (2)  not run    --    --     --
 === ======================== ============= ========== ======= ========= ========== ===== ====== =============
 
 (1) router violations after the last pass; the kit's DRC deck has not run.
+(2) hold in ``shift``, one endpoint in run 20.
+(3) router violations at the iteration reached when the run stopped.
 
 Run 14's and run 17's DRC figures are sign-off's runs of the kit's deck
 (118 of the die's 588 windows): no marker outside the rules that stock
@@ -51,6 +58,10 @@ Run 18 is release 1.0: ``make signoff`` from a clean checkout of the
 release commit ``6dc88be``. It repeated run 17 exactly (same netlist, GDS
 equal but for header dates, 125 of sign-off's 126 figures equal, the other
 a run time).
+
+Runs 20 and 21 judge release 1.1's clock gates and tree trim before
+routing (see their record). Both were stopped when their machine was shut
+down; a dash is a figure that was not read before that.
 
 Run 16 was stopped in the ECO stage when its machine was shut down. Up to
 there it repeated run 15 exactly, as run 17 did.

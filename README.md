@@ -132,6 +132,7 @@ Verilator, Icarus Verilog, KLayout, and `rumur` for the models.
 | `openroad -exit -no_init scripts/clock_report.tcl` | skew and insertion delay per domain and mode |
 | `make clocks slvt` | the clock report and the SLVT share on the final database |
 | `python scripts/ir_map.py RUN --label "run N, ..." --out doc/images/hsb_ir_drop.png` | the labelled IR drop map of both rails from a sign-off run folder (needs matplotlib, which CI does not install; not run in CI) |
+| `bash scripts/power_estimate.sh [--spef FILE] db out [from_ns to_ns]` | power at the typical corner in `fast` of a placed, routed or final database, with the activity of the workload run on its own netlist in Verilator, per group, macro and instance; an estimate for judging clock gating ahead of sign-off |
 | `openroad -exit -no_init scripts/grid_drop.tcl` | static drop of a database's grid, or of another grid drawn in its place (`GRID_DEFINITION`), under the instance power of an earlier sign-off run (`GRID_POWER`); an estimate for choosing a grid |
 | `make views` | the hand-off views from the final database; `make copy-views` refreshes `views/` |
 | `bash tb/rate_probe.sh [netlist]` | the rate change bench with a probe on `core_clk`, on the RTL or a netlist; `--self-test` must report short pulses |
