@@ -8,7 +8,7 @@ the LDPC decoder and writes them back, companded to 4 bits, into a 32 KB
 block, `hsb`, in ASAP7 at 1.0625 GHz, with 14 SRAM macros on an L-shaped
 outline and three signoff modes (`fast`, `powersave`, `shift`).
 
-![routed hsb, run 17](doc/images/hsb_routed.png)
+![routed hsb, run 22](doc/images/hsb_routed.png)
 
 | target | limit | measured | run (commit) |
 |---|---|---|---|
