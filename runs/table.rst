@@ -39,6 +39,7 @@ run stage reached            NUM_PROCESSES WNS (ps)   TNS     hold      overflow
 20  global route, repaired   48            +30.4      0       +10.0     0          --    72,183 --
 20  detailed route, stop (3) 48            not run    --      not run   0          36    --     --
 21  clock tree, trimmed      48            -0.3       -1.3    +3.6 (2)  not run    --    --     --
+22  final, after ECO         48            +1.7       0       +3.4      0          0     72,093 --
 === ======================== ============= ========== ======= ========= ========== ===== ====== =============
 
 (1) router violations after the last pass; the kit's DRC deck has not run.

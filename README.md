@@ -34,6 +34,8 @@ outline and three signoff modes (`fast`, `powersave`, `shift`).
 | rate changes | no lost or reordered beat, no pulse under half a `clk_hi` period | 8 changes under load pass on the RTL and on the synthesized and final netlists; shortest pulse 471.0 ps in zero-delay simulation | bench `test=rate`, `tb/rate_probe.sh`, runs/17 (`14b3ca9`), runs/18 (`6dc88be`) |
 | coverage | 90% of lines and of branches | 100% of lines, 99.8% of branches | runs/18 (`6dc88be`, sign-off) |
 | mutants caught | 26 of 30, 14 of 20 in control logic | 30 of 30, 19 of 20; 109 survives in sign-off and is proved equivalent by `tests/walk_owner/prove.sh` | runs/18 (`6dc88be`, sign-off), runs/05 |
+| power on the hit window (1507 to 3391 ns), typical corner, `fast` | goal 78 mW | release 1.1 candidate 65.86 mW (clock tree 8.09, leakage 1.97); release 1.0 106.48 mW | runs/22 (`8634e7a`); runs/19 (`6dc88be`) |
+| power on the whole workload run | reported, no limit | release 1.1 candidate 63.12 mW; release 1.0 102.50 mW | runs/22 (`8634e7a`); runs/18 (`6dc88be`) |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS in `make signoff` of the release commit and with `--release`: 31 checks pass, frozen, antenna and levels not applicable; run 17's database, rebuilt unchanged | runs/18 (`6dc88be`), runs/17 (`14b3ca9`) |
 
 Figures that involve the SRAM macros rest on their typical-only timing views
@@ -98,7 +100,7 @@ switch* the rate change sequence.
 | version | commit | run record | what changed |
 |---|---|---|---|
 | 1.0 | `6dc88be` | `runs/18-release.rst` (built by run 18, the same build as run 17) | first signed-off release: the full block with its 14 SRAM macros on the L outline, SIGNOFF PASS in all three modes at every corner |
-| 1.1 | in progress, no commit yet | none yet | power recovery: clock gates on the SRAM macro clocks, and power judged on a window of the sustained-hit phase |
+| 1.1 | not made yet; candidate built from `8634e7a` | `runs/22-release-candidate.rst` (sign-off fails on 12 test-enable pins over the slew limit at the fast corner) | power recovery: clock gates on the SRAM macro clocks, and power judged on a window of the sustained-hit phase |
 
 ## Layout of the repository
 
