@@ -1,4 +1,5 @@
 source $::env(FLOW_DIR)/libs.tcl
+source $::env(FLOW_DIR)/tree.tcl
 set_thread_count $::env(THREADS)
 read_db $::env(RESULTS_DIR)/$::env(ECO_FROM).odb
 set mode $::env(ECO_MODE)
@@ -77,10 +78,126 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] \
     [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] [pin_nets $inst]]
 }
+# TEST ENABLE NETS
+# repair_design judges a net that it would buffer by its own wire estimate.
+# On the test enable net of the output queue's clock gate copies (84 loads
+# across the queue, driven by a BUFx24) that estimate gave 210 ps at global
+# route, while the extracted wire gave 326.8 ps at the fast corner, where
+# the pins' capacitance is highest, and repair_design left it (run 22; the
+# same net and figure on run 23's routed database). The nets of the scan_en
+# and test_mode trees carry no timing in any mode, so each of them with a
+# load pin within the margin of the slew limit on the extracted parasitics,
+# at either corner, has its loads split by location into groups of at most
+# group_size, each driven by a new buffer at its group's centre. Pins over
+# the margin on other nets are listed and left to the repairs.
+# The kit's slew limit, ps (default_max_transition of its Liberty).
+set slew_limit_ps 320
+proc test_enable_nets {} {
+  set block [ord::get_db_block]
+  set nets [dict create]
+  set todo [list [[$block findBTerm scan_en] getNet] [[$block findBTerm test_mode] getNet]]
+  while {[llength $todo] > 0} {
+    set net [lindex $todo 0]
+    set todo [lrange $todo 1 end]
+    if {[dict exists $nets [$net getName]]} {
+      continue
+    }
+    dict set nets [$net getName] $net
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend todo [$out getNet]
+          }
+        }
+      }
+    }
+  }
+  return $nets
+}
+proc slew_violators {limit} {
+  set_max_transition $limit [current_design]
+  with_output_to_variable text {
+    report_check_types -max_slew -violators -no_line_splits
+  }
+  # Back to the kit's own limit (every cell's Liberty gives 320 ps or less).
+  set_max_transition $::slew_limit_ps [current_design]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)$} $line -> name]} {
+      lappend pins $name
+    } elseif {[regexp {VIOLATED} $line]} {
+      error "slew report line not read: $line"
+    }
+  }
+  return $pins
+}
+proc split_net_loads {net group_size master_name tag} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  set size [expr {min($group_size, int(ceil([llength $loads] / 2.0)))}]
+  set index 0
+  foreach group [split_pins $loads $size] {
+    set name ${tag}_[incr index]
+    set buffer [odb::dbInst_create $block $master $name]
+    set out [odb::dbNet_create $block ${name}_net]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $out
+    [$buffer findITerm VDD] connect [$block findNet VDD]
+    [$buffer findITerm VSS] connect [$block findNet VSS]
+    set xs {}
+    set ys {}
+    foreach iterm $group {
+      lassign [centre [$iterm getBBox]] x y
+      lappend xs $x
+      lappend ys $y
+      $iterm disconnect
+      $iterm connect $out
+    }
+    $buffer setLocation [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+    $buffer setPlacementStatus PLACED
+  }
+  return $index
+}
+proc split_test_enable_nets {margin_percent group_size master_name} {
+  set limit [expr {$::slew_limit_ps * (100 - $margin_percent) / 100.0}]
+  set test_nets [test_enable_nets]
+  set split [dict create]
+  set other [dict create]
+  foreach name [slew_violators $limit] {
+    set pin [get_pins $name]
+    if {[get_property $pin direction] ne "input"} {
+      dict incr other $name
+      continue
+    }
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    if {[dict exists $test_nets [$net getName]]} {
+      dict set split [$net getName] $net
+    } else {
+      dict incr other $name
+    }
+  }
+  set index 0
+  foreach {name net} $split {
+    set loads [expr {[llength [$net getITerms]] - 1}]
+    set buffers [split_net_loads $net $group_size $master_name eco_test_enable_[incr index]]
+    puts "test enable net $name: $loads loads within ${margin_percent}% of the slew limit split over $buffers buffers"
+  }
+  puts "test enable nets split: [dict size $split]; other pins over [format %.0f $limit] ps left to the repairs: [dict size $other] [lrange [dict keys $other] 0 9]"
+}
+
 global_route -start_incremental
 if {$mode eq "fast"} {
   unset_case_analysis [get_ports {scan_en test_mode}]
   repair_design -slew_margin 10 -cap_margin 10
+  split_test_enable_nets 10 24 BUFx8_ASAP7_75t_L
   read_sdc $::env(PROJECT_ROOT)/constraints/hsb_$mode.sdc
   repair_timing -setup -repair_tns 100 -skip_buffer_removal
 }

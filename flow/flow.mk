@@ -66,7 +66,7 @@ $(STAMPS)/route.hash: FORCE
 	$(call hash_inputs,flow/libs.tcl flow/detail_route.tcl,$(TOOL_VERSIONS))
 
 $(STAMPS)/eco.hash: FORCE
-	$(call hash_inputs,flow/libs.tcl flow/eco.tcl flow/eco_route.tcl $(SDC_ALL),$(TOOL_VERSIONS))
+	$(call hash_inputs,flow/libs.tcl flow/tree.tcl flow/eco.tcl flow/eco_route.tcl $(SDC_ALL),$(TOOL_VERSIONS))
 
 $(STAMPS)/final.hash: FORCE
 	$(call hash_inputs,flow/libs.tcl flow/final.tcl $(SDC_ALL),$(TOOL_VERSIONS))
