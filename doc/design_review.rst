@@ -205,7 +205,9 @@ stood.
        pin.
      - setup at the gate enables on the tree database of run 20 (+176.1 ps
        at the banks, +5.0 ps at the tag arrays); the bench with the gates in
-       the RTL (12 of 12)
+       the RTL (12 of 12); sign-off of run 23 with the gates in the layout
+       (setup in ``fast`` +1.7 ps at the slow corner, bench and gate-level
+       simulation passing)
    * - P2
      - A gate added in series at a bank's clock pin. In ``fast`` at the slow
        corner, a one-load gate adds about 50 ps over the leaf buffer at the
@@ -217,8 +219,10 @@ stood.
        ICGx8DC drives the pin in 33 ps, as the BUFx16f did (an ICGx5 took
        51 ps), and each facing pair has a first-level branch of its own,
        halfway to its driver.
-     - the clock report on the tree database of run 20: every SRAM clock pin
-       inside release 1.0's window at both corners; hold at the fast corner
+     - the clock report on the tree database of run 20 and on run 23's
+       final database: every SRAM clock pin inside release 1.0's window at
+       both corners; sign-off's hold at the fast corner, +3.4 ps in run 23
+       as in release 1.0
    * - P3
      - Tree buffers downsized to the slew limit. Core leaves between run 14's
        (68.96 ps slew, 362.0 ps) and run 17's (51.39 ps, 343.4 ps) give about
@@ -227,7 +231,10 @@ stood.
      - Insertion and skew stay the sizing rule. Only leaves and branches
        whose sinks are early by more than the added delay are downsized, and
        the trunk stays.
-     - the clock report
+     - the clock report on run 23's final database (core insertion 325.1 ps
+       and skew 47.7 ps in ``fast`` at the slow corner, against 343.4 and
+       67.8 ps in release 1.0); sign-off's ``clock_power_mw`` on the hit
+       window, 11.35 mW for release 1.0 (run 19) and 8.09 mW in run 23
    * - P4
      - Power judged over the whole workload run. About half of the run is
        reset, set-up and prefetch fills, where gated macros idle anyway, so
@@ -238,7 +245,8 @@ stood.
        (1507 to 3391 ns, from ``scripts/hit_window.sh``), release 1.0 is
        measured again on it, and the whole-run figure is reported beside it.
      - sign-off's power figure on the window for both releases (run 19,
-       106.5 mW for release 1.0)
+       106.48 mW for release 1.0; run 23, 65.86 mW), with the whole-run
+       figure beside it (102.50 mW in run 18, 63.12 mW in run 23)
 
 Protocol models
 ---------------

@@ -40,6 +40,7 @@ run stage reached            NUM_PROCESSES WNS (ps)   TNS     hold      overflow
 20  detailed route, stop (3) 48            not run    --      not run   0          36    --     --
 21  clock tree, trimmed      48            -0.3       -1.3    +3.6 (2)  not run    --    --     --
 22  final, after ECO         48            +1.7       0       +3.4      0          0     72,093 --
+23  final, after ECO         48            +1.7       0       +3.4      0          0     72,097 --
 === ======================== ============= ========== ======= ========= ========== ===== ====== =============
 
 (1) router violations after the last pass; the kit's DRC deck has not run.
@@ -59,6 +60,10 @@ Run 18 is release 1.0: ``make signoff`` from a clean checkout of the
 release commit ``6dc88be``. It repeated run 17 exactly (same netlist, GDS
 equal but for header dates, 125 of sign-off's 126 figures equal, the other
 a run time).
+
+Run 23 repeats run 22 up to the routed database and adds the ECO's split
+of the test enable net that run 22 left over the slew limit; its sign-off
+passes (see its record).
 
 Runs 20 and 21 judge release 1.1's clock gates and tree trim before
 routing (see their record). Both were stopped when their machine was shut
