@@ -2,7 +2,8 @@ Issoudun-HSB integration
 ========================
 
 ``hsb`` is a hard block in ASAP7 with 14 SRAM macros on an L-shaped outline
-(72,406 cells in the final database of run 17). The modem places two
+(72,097 cells in the final database of run 23, without taps, fill and the
+macros). The modem places two
 instances, one in each downlink decode pipeline, next to the dematcher, the
 LDPC decoder and the scheduler of that pipeline. Both instances use the
 same views. The behaviour at the ports is given in *Issoudun-HSB interface*
@@ -10,14 +11,23 @@ and the structure behind it in *Issoudun-HSB plan*.
 
 Coordinates are in microns, in the block's own frame (R0), with the origin at
 the southwest corner of the die and the notch to the northeast. Each
-measured figure below names the run that made it. Run 17 is ``make
-signoff`` from a clean checkout of commit ``14b3ca9``, the frozen RTL with
-the clock tree of commit ``48e1472``. Its final database is the one that
-sign-off passes in ``fast``, ``powersave`` and ``shift`` at the slow,
-typical and fast corners (runs/17), and the views under ``views/`` were
-made from it. Release 1.0 (tag ``v1.0``, run 18) is ``make signoff`` from a
-clean checkout of the release commit; it rebuilt run 17's database, views
-and figures unchanged (runs/18), so run 17's figures are release 1.0's.
+measured figure below names the run that made it.
+
+Release 1.1 recovers power. It puts a clock gate at every SRAM clock pin
+and downsizes the clock tree's leaves and first-level branches whose sinks
+are early. The outline, pins, modes, port budgets and constraints are those
+of release 1.0.
+
+The figures in these notes are run 23's. It started as ``make route THREADS=14``
+from a clean checkout of commit ``caf5f24`` with an empty build folder. The
+checkout was then moved to commit ``816dd42``, which changes only the ECO
+script, the ECO stage's list of inputs and the pending list, and ``make
+signoff THREADS=14 VIEW_JOBS=3`` ran on the same build. The stages before
+the ECO were not redone, since their inputs hash the same. Sign-off passes
+run 23's final database in ``fast``, ``powersave`` and ``shift`` at the
+slow, typical and fast corners (runs/23), and the views under ``views/``
+were made from it. Release 1.0's figures are those of run 17 (runs/17,
+runs/18).
 
 Outline and notch
 -----------------
@@ -53,8 +63,11 @@ The table was read from the clock-tree database of run 13
 (``4_cts.odb``, commit ``2a9b205``) by a query that lists each block
 terminal's box, layer and edge. Run 14 takes run 13's placement, so the two
 runs share their pins, and the same query on run 14's final database gives
-the same boxes. Run 17's LEF abstract, made from its final database, is
-identical to run 14's, pins included. Spans give the first and last pin centre along the edge.
+the same boxes. The floorplan, pin and grid scripts have not changed since
+run 14. Run 23's LEF abstract, made from its final database, is identical
+to release 1.0's and so to run 14's. We compared its pins with this table,
+and every row's count, layer and span agree. Spans give the first and last
+pin centre along the edge.
 
 .. list-table::
    :header-rows: 1
@@ -182,8 +195,10 @@ layers of the block's grid (*Issoudun-HSB plan*, Power grid):
        (``VSS``) beside it
 
 The straps were read from run 13's database. Run 14's final database has the
-same ones, and run 17's abstract is identical to run 14's. The supply ports have their pins on the 13 M9 straps. The abstract gives the M8 straps as pin
-shapes of the same ports as well (see Hand-off views).
+same ones, and run 23's abstract gives the strap centres, widths and
+extents of the table. The supply ports have their pins on the 13 M9 straps.
+The abstract gives the M8 straps as pin shapes of the same ports as well
+(see Hand-off views).
 
 The grid is fed at bump sites spaced 40 um along each M9 strap, starting
 20 um above the core's lower edge. Each rail thus has a site every 40 um in
@@ -202,9 +217,12 @@ VSS    171.08, 211.08, 251.08          21.08, 61.08, 101.08            9
 ====== =============================== =============================== =====
 
 The limit on static IR drop is 3% per rail (21 mV at the typical 0.7 V).
-Sign-off measured run 17 on the current grid (each layer joined to the next,
+Sign-off measured run 23 on the current grid (each layer joined to the next,
 M7 straps, macro grids), fed at the 24 ``VDD`` and 29 ``VSS`` sites above,
-with the block at 102.5 mW:
+with the block at 65.9 mW, its power in ``fast`` at the typical corner on
+the hit window of the workload run (1507 to 3391 ns). The SRAM macros' power
+is only what their Liberty and the specification's figures per macro state,
+so the drop is an estimate:
 
 .. list-table::
    :header-rows: 1
@@ -214,20 +232,22 @@ with the block at 102.5 mW:
      - worst pin
      - location (um)
    * - ``VDD``
-     - 2.11% (14.8 mV)
-     - tag array ``u_tag_ram.u_way1``
-     - (57.809, 70.992)
+     - 1.42% (9.9 mV)
+     - core clock leaf ``core_clk_trunk_leaf_157``
+     - (64.962, 123.390)
    * - ``VSS``
-     - 2.32% (16.2 mV)
-     - tag array ``u_tag_ram.u_way2``
-     - (35.179, 60.528)
+     - 1.34% (9.4 mV)
+     - core clock leaf ``core_clk_trunk_leaf_69``
+     - (59.238, 64.800)
 
 .. figure:: images/hsb_ir_drop.png
 
-   Static IR drop in run 18 (release 1.0, the same database as run 17),
-   drawn by ``scripts/ir_map.py`` from sign-off's pin voltages. The colour
-   scale ends at the 3% limit, and grey marks areas without cell pins (the
-   macros and their channels).
+   Static IR drop in run 23, drawn by ``scripts/ir_map.py`` from sign-off's
+   pin voltages, with one labelled panel per rail. The colour scale is in mV
+   with the percent of the 0.7 V supply beside it, and it ends at the 3%
+   limit. Squares mark the feed points on M9 and a circle the worst pin of
+   each rail. Grey marks areas without cell pins (the macros and their
+   channels).
 
 The block's drop is counted from the bump sites as ideal sources. The drop
 in the chip's bumps, package and any chip grid up to these sites adds to it,
@@ -249,7 +269,7 @@ port             source                   frequency  period      drives
 dematcher, decoder and scheduler of the same pipeline share the two PLLs
 with the block and run on the block's rate (see Rate handshake).
 
-In run 17 each of ``clk_hi``, ``clk_lo`` and ``fab_clk`` drives one SLVT
+In run 23 each of ``clk_hi``, ``clk_lo`` and ``fab_clk`` drives one SLVT
 buffer at its pin, and ``scan_clk`` drives an SLVT input buffer. Behind them
 the clock switch gates each of ``clk_hi`` and ``clk_lo`` with a clock gate
 cell and joins the two gated legs in a clock mux whose select moves only while
@@ -266,7 +286,7 @@ domain in both functional modes: insertion 350 ps and skew 80 ps. The plan
 splits the insertion as 85 ps before the root and 265 ps in the tree
 (*Issoudun-HSB plan*, Clock trees).
 
-Our clock report (``scripts/clock_report.tcl``) gives for run 17's final
+Our clock report (``scripts/clock_report.tcl``) gives for run 23's final
 database with its extracted parasitics:
 
 .. list-table::
@@ -280,53 +300,73 @@ database with its extracted parasitics:
      - skew (ps)
    * - core, ``fast``
      - slow
-     - 82.2
-     - 193.4 to 261.2
-     - 343.4
-     - 67.8
+     - 81.0
+     - 196.4 to 244.1
+     - 325.1
+     - 47.7
    * - core, ``powersave``
      - slow
-     - 82.8
-     - 193.4 to 261.2
-     - 344.0
-     - 67.8
+     - 82.7
+     - 196.4 to 244.1
+     - 326.8
+     - 47.7
    * - core, ``fast``
      - fast
-     - 50.1
-     - 134.3 to 192.5
-     - 242.6
-     - 58.3
+     - 49.6
+     - 136.8 to 178.8
+     - 228.4
+     - 42.0
    * - core, ``powersave``
      - fast
      - 50.0
-     - 134.3 to 192.5
-     - 242.5
-     - 58.3
+     - 136.8 to 178.8
+     - 228.8
+     - 42.0
    * - fabric, both modes
      - slow
-     - 41.2
-     - 93.6 to 107.5
-     - 148.6
-     - 13.9
+     - 41.1
+     - 92.4 to 106.0
+     - 147.1
+     - 13.5
    * - fabric, both modes
      - fast
      - 25.3
-     - 62.9 to 75.8
-     - 101.1
-     - 12.8
+     - 62.0 to 75.4
+     - 100.6
+     - 13.3
 
-Both domains meet the limits at both corners in both functional modes. The
-latest core registers sit in the output queue. Clock gates are cloned at 8
-registers, the leaf buffers are BUFx16f with at most 14 registers each, and
-the core root is a BUFx12f (commit ``48e1472``). Run 14's tree, with gates
-of 12 registers and BUFx12 leaves of 20, read 362.0 ps and 81.1 ps at the
-slow corner. Sign-off's clock slew at the typical corner is 51.39 ps
-against 60 ps in run 17 (68.96 ps in run 14).
+Both domains meet the limits at both corners in both functional modes. At
+the slow corner the latest core registers sit in the output queue. Clock
+gates are cloned at 8 registers, and a core leaf drives at most 14
+registers. The tree trim then downsized the leaves and first-level branches
+whose sinks are early, and left the trunk as it was. In run 23's final
+database the core tree has a BUFx12f root, 123 first-level branches (107
+BUFx12f, 2 BUFx16f and 14 BUFx24) and 316 leaves (309 BUFx8, 3 BUFx10 and 4
+BUFx16f). The fabric tree has a BUFx24 root, 5 BUFx24 branches and 35
+BUFx12 leaves. In run 23 sign-off's clock slew at the typical corner is
+46.69 ps against the limit of 60 ps, with no clock pin over. Release 1.0
+(run 17), with BUFx16f leaves throughout, read 343.4 ps insertion and
+67.8 ps skew at the slow corner and 51.39 ps clock slew.
+
+Each SRAM clock pin is fed by its own clock gate, an ICGx8DC at the pin,
+where release 1.0 had a BUFx16f leaf. There is one gate per data bank and
+per tag array way, and one on each side of each FIFO, 16 in all. The fill
+FIFO's write side and the writeback FIFO's read side are on the fabric
+tree, and the other 14 gates on the core tree. In run 23 the 14 core SRAM
+pins arrive between 282.5 and 313.2 ps and the two fabric ones at 145.0 and
+146.9 ps (``fast``, slow corner), inside their trees' register windows.
+What the chip integrator needs to know about these gates:
+
+* Each gate opens for the accesses of its macro, decoded in its own domain,
+  and is forced on while that domain is in reset.
+* Each takes ``scan_en`` as its test enable, as the register clock gates
+  do. In ``shift`` ``scan_en`` is 1, so every clock gate of the block is
+  open and every register and SRAM pin gets ``scan_clk``.
 
 The clock report covers the functional modes only. For the port budgets,
 sign-off measures the mean clock arrival at the port registers of each
 clock and the largest distance of a port register from that mean (port
-skew). In run 17:
+skew). In run 23:
 
 .. list-table::
    :header-rows: 1
@@ -339,41 +379,41 @@ skew). In run 17:
      - port skew, worst corner (limit, ps)
    * - ``core_clk`` from ``clk_hi``
      - ``fast``
-     - 280.9
-     - 224.0
-     - 194.1
-     - 31.1 (47.1)
+     - 274.2
+     - 217.9
+     - 188.1
+     - 27.1 (47.1)
    * - ``core_clk`` from ``clk_lo``
      - ``powersave``
-     - 281.6
-     - 224.3
-     - 194.2
-     - 31.1 (67.8)
+     - 275.9
+     - 218.8
+     - 188.5
+     - 27.1 (67.8)
    * - ``fab_clk``
      - ``fast``, ``powersave``
-     - 131.6
-     - 103.8
-     - 89.0
-     - 6.7 (62.5)
+     - 131.8
+     - 103.9
+     - 89.2
+     - 7.7 (62.5)
    * - ``scan_clk``
      - ``shift``
-     - 240.9
-     - 193.1
-     - 168.2
-     - 111.8 (500)
+     - 234.8
+     - 187.5
+     - 162.5
+     - 107.2 (500)
 
-Sign-off also records a figure ``clock_skew_ns``, 157.4 ps in run 17, for
+Sign-off also records a figure ``clock_skew_ns``, 141.9 ps in run 23, for
 which the specification sets no limit. It equals the spread of the
 ``scan_clk`` arrivals in ``shift`` at the slow corner over both trees at
 once, which we read from the clock arrivals in that sign-off run's own
-timing table (11,144 register clock pins): from 128.9 ps at the earliest
-fabric register to 286.4 ps at the latest core register. Taken apart, the
-687 fabric registers spread 12.6 ps (128.9 to 141.6 ps) and the 10,457 core
-registers 63.7 ps (222.6 to 286.4 ps). In ``shift`` the core tree carries
-``scan_clk`` through the switch's test mux, the fabric tree through its own,
-and the two are not balanced against each other; sign-off's hold in
-``shift`` is +3.4 ps at the fast corner and +26.0 ps at the slow one (run
-17).
+timing table (the 11,144 register clock pins that ``scan_clk`` reaches, of
+its 11,155): from 127.4 ps at the earliest fabric register to 269.3 ps at
+the latest core register. Taken apart, the 687 fabric registers spread
+12.2 ps (127.4 to 139.6 ps) and the 10,457 core registers 44.8 ps (224.5 to
+269.3 ps). In ``shift`` the core tree carries ``scan_clk`` through the
+switch's test mux, the fabric tree through its own, and the two are not
+balanced against each other. Sign-off's hold in ``shift`` is +3.4 ps at the
+fast corner and +19.8 ps at the slow one (run 23).
 
 What the chip has to balance:
 
@@ -384,7 +424,7 @@ What the chip has to balance:
   block's mean arrival. Any remaining offset comes out of the neighbour's
   share of the cycle.
 * This holds for both sources and at every corner, since the core's mean
-  arrival falls by nearly 90 ps from the slow corner to the fast one. The
+  arrival falls by about 87 ps from the slow corner to the fast one. The
   two legs of the switch differ by less than 2 ps.
 * ``fab_clk`` is balanced in the same way against the AXI4 and AHB-Lite
   partners, with the fabric's mean arrival.
@@ -394,7 +434,7 @@ What the chip has to balance:
 * For the chip's tree, each clock pin of ``hsb`` stands for a sink whose
   latency is the block's mean arrival at its port registers. The insertion
   delay of our clock report bounds the latest register inside the block.
-* These figures are run 17's, the database that sign-off passes. A later
+* These figures are run 23's, the database that sign-off passes. A later
   run that changes the tree changes them, and the chip's balance has to be
   taken again from it.
 
@@ -563,17 +603,19 @@ captured next to its pin, except the ready inputs of outgoing channels
 ``ahb_hready``. These load their output register directly and have about
 490 ps inside the block in ``fast``. No input reaches an output.
 
-With these budgets and extracted parasitics, run 17's worst setup slack in
-``fast`` is +3.3 ps at the slow corner (``dec_ready`` to the output queue),
-+13.6 ps in ``powersave``, and its worst hold slack is +3.4 ps at the fast
-corner in every mode.
+With these budgets and extracted parasitics, run 23's worst setup slack in
+``fast`` is +1.7 ps at the slow corner, inside the block
+(``u_bank_ctrl.s7_bank[2]`` to ``u_bank_ctrl.s5_forward[47]``). In
+``powersave`` it is +22.5 ps (``axi_wready`` to the writeback FIFO's read
+register). The worst hold slack is +3.4 ps at the fast corner in ``shift``
+and +3.7 ps in ``fast`` and ``powersave``.
 
 Scan
 ----
 
 The block has 16 scan chains, each from ``scan_in[i]`` to ``scan_out[i]``.
 Core and fabric flops are on separate chains, and no chain crosses trees.
-The lengths below were traced by ``scripts/scan_shift.sh`` in run 17's final
+The lengths below were traced by ``scripts/scan_shift.sh`` in run 23's final
 database, walking each chain from its input, and they agree with the
 lengths logged when the chains were stitched:
 
@@ -593,7 +635,7 @@ switch's legs are not scanned.
 * ``test_mode`` and ``scan_en`` are 0 in function and 1 in ``shift``. In
   ``shift``, ``scan_clk`` at 100 MHz is the only clock on both trees.
 * The shift simulation moves data through all 16 chains clean in 761 shift
-  cycles on run 17's final database.
+  cycles on run 23's final database.
 
 Hand-off views
 --------------
@@ -602,10 +644,12 @@ Hand-off views
 ``build/hsb/views/``, and ``make signoff`` builds them as well. The LEF
 abstract, the six Liberty files and the three SDC files are also committed
 under ``views/`` (``make copy-views``), where sign-off compares them with
-those just built. The committed copies were made from run 17's final
-database, and sign-off's comparison on that build found all ten equal to
-those built. The views describe one instance
-and serve both.
+those just built. The committed copies were made from run 23's final
+database and are identical to those its build made. Sign-off on run 23's
+build ran in the checkout of ``816dd42``, whose committed copies were still
+run 22's, and found all ten equal to those built (the LEF and SDC files
+identical, and no entry of the Liberty files differing). The views describe
+one instance and serve both.
 
 .. list-table::
    :header-rows: 1
@@ -654,7 +698,8 @@ interface arcs to ``clk_hi`` in ``fast`` and to ``clk_lo`` in
 fabric arcs relate to ``fab_clk`` in both modes, and in ``shift`` every arc
 relates to ``scan_clk``. The ``shift`` models hold the clock gates' SE pins
 at 0, because OpenSTA passes no rising edge through a gate whose SE is held
-at 1, and the registers behind the data clock gates would have no clock.
+at 1, and the registers and SRAM pins behind the clock gates would have no
+clock.
 The gate then passes the clock through the same arc as in shift.
 
 The SDC files name pins inside the block. ``core_clk`` is generated at the
