@@ -26,8 +26,12 @@ signoff THREADS=14 VIEW_JOBS=3`` ran on the same build. The stages before
 the ECO were not redone, since their inputs hash the same. Sign-off passes
 run 23's final database in ``fast``, ``powersave`` and ``shift`` at the
 slow, typical and fast corners (runs/23), and the views under ``views/``
-were made from it. Release 1.0's figures are those of run 17 (runs/17,
-runs/18).
+were made from it. Release 1.1 is commit ``84fa7f4``, built by run 24
+(runs/24), ``make signoff`` from a clean checkout of that commit. Run 24
+repeated run 23, with the same netlist, the SPEF equal but for its date
+line and 125 of sign-off's 126 figures equal (the other a run time), so run
+23's figures are release 1.1's. Release 1.0's figures are those of run 17
+(runs/17, runs/18).
 
 Outline and notch
 -----------------
@@ -648,8 +652,9 @@ those just built. The committed copies were made from run 23's final
 database and are identical to those its build made. Sign-off on run 23's
 build ran in the checkout of ``816dd42``, whose committed copies were still
 run 22's, and found all ten equal to those built (the LEF and SDC files
-identical, and no entry of the Liberty files differing). The views describe
-one instance and serve both.
+identical, and no entry of the Liberty files differing). Run 24's build
+made all ten byte for byte equal to the committed copies, and its sign-off
+found them equal. The views describe one instance and serve both.
 
 .. list-table::
    :header-rows: 1

@@ -2,7 +2,7 @@ name,figure,value
 hsb,bench_crowded_llrs_per_cycle,22.61
 hsb,bench_hit_latency_cycles,6
 hsb,bench_hit_llrs_per_cycle,32
-hsb,cell_area_um2,10534.9
+hsb,cell_area_um2,10535.6
 hsb,core_area_um2,55316.9
 hsb,die_area_um2,56346.3
 hsb,excepted_endpoints,688
@@ -10,8 +10,8 @@ hsb,exceptions,38
 hsb,hold_slack_ns,0.003404
 hsb,max_delays_ns,4.04751
 hsb,period_ns,0.941177
-hsb,power_mw,65.8622
-hsb,setup_slack_ns,0.001668
+hsb,power_mw,65.8623
+hsb,setup_slack_ns,0.001669
 hsb,synth_cells,67079
 hsb,timed_endpoints,74913
-hsb,wire_length_um,829344
+hsb,wire_length_um,829383

@@ -41,6 +41,7 @@ run stage reached            NUM_PROCESSES WNS (ps)   TNS     hold      overflow
 21  clock tree, trimmed      48            -0.3       -1.3    +3.6 (2)  not run    --    --     --
 22  final, after ECO         48            +1.7       0       +3.4      0          0     72,093 --
 23  final, after ECO         48            +1.7       0       +3.4      0          0     72,097 --
+24  final, after ECO (1.1)   48            +1.7       0       +3.4      0          0     72,097 --
 === ======================== ============= ========== ======= ========= ========== ===== ====== =============
 
 (1) router violations after the last pass; the kit's DRC deck has not run.
@@ -63,7 +64,10 @@ a run time).
 
 Run 23 repeats run 22 up to the routed database and adds the ECO's split
 of the test enable net that run 22 left over the slew limit; its sign-off
-passes (see its record).
+passes (see its record). Run 24 is release 1.1: ``make signoff`` from a
+clean checkout of ``84fa7f4``. It repeated run 23 (same netlist, SPEF equal
+but for its date line, 125 of sign-off's 126 figures equal, the other a run
+time).
 
 Runs 20 and 21 judge release 1.1's clock gates and tree trim before
 routing (see their record). Both were stopped when their machine was shut

@@ -8,79 +8,98 @@ the LDPC decoder and writes them back, companded to 4 bits, into a 32 KB
 block, `hsb`, in ASAP7 at 1.0625 GHz, with 14 SRAM macros on an L-shaped
 outline and three signoff modes (`fast`, `powersave`, `shift`).
 
-![routed hsb, run 22](doc/images/hsb_routed.png)
+![routed hsb, run 24](doc/images/hsb_routed.png)
 
 | target | limit | measured | run (commit) |
 |---|---|---|---|
-| core clock, `fast`, setup | 941.18 ps | WNS +3.3 ps at the slow corner, extracted | runs/17 (`14b3ca9`) |
-| core clock, `powersave`, setup | 1356.34 ps | WNS +13.6 ps at the slow corner, extracted (an output port; +15.5 ps inside the block) | runs/17 (`14b3ca9`) |
-| hold, all three modes | 0 ps | +3.4 ps at the fast corner in every mode, +16.6 ps at the typical corner | runs/17 (`14b3ca9`) |
-| core insertion delay, both functional modes | 350 ps (the plan's split: switch 85, tree 265) | 343.4 ps in `fast`, 344.0 ps in `powersave` (switch 82.2 and 82.8 ps, tree 193.4 to 261.2 ps) at the slow corner; 242.6 and 242.5 ps at the fast corner; extracted | runs/17 (`14b3ca9`) |
-| core skew, both functional modes | 80 ps | 67.8 ps at the slow corner, 58.3 ps at the fast corner, extracted | runs/17 (`14b3ca9`) |
-| fabric insertion and skew | 350 ps, 80 ps | 148.6 ps, 13.9 ps at the slow corner, extracted | runs/17 (`14b3ca9`) |
+| core clock, `fast`, setup | 941.18 ps | WNS +1.7 ps at the slow corner, extracted | runs/23 (`816dd42`) |
+| core clock, `powersave`, setup | 1356.34 ps | WNS +22.5 ps at the slow corner, extracted | runs/23 (`816dd42`) |
+| hold, all three modes | 0 ps | +3.4 ps at the fast corner in `shift`, +3.7 ps in `fast` and `powersave`, +13.2 ps at the typical corner | runs/23 (`816dd42`) |
+| core insertion delay, both functional modes | 350 ps (the plan's split: switch 85, tree 265) | 325.1 ps in `fast`, 326.8 ps in `powersave` (switch 81.0 and 82.7 ps, tree 196.4 to 244.1 ps) at the slow corner; 228.4 and 228.8 ps at the fast corner; extracted | runs/23 (`816dd42`) |
+| core skew, both functional modes | 80 ps | 47.7 ps at the slow corner, 42.0 ps at the fast corner, extracted | runs/23 (`816dd42`) |
+| fabric insertion and skew | 350 ps, 80 ps | 147.1 ps, 13.5 ps at the slow corner, extracted | runs/23 (`816dd42`) |
+| SRAM clock pins | inside release 1.0's tree window at both corners | all 16 inside, each behind its own clock gate | runs/23 (`816dd42`) |
 | clock ports | a buffer ahead of every register and gate | every clock port drives one SLVT buffer | runs/17 (`14b3ca9`) |
-| clock slew at the registers | 60 ps at the typical corner (sign-off) | 51.39 ps, 0 of 11,155 clock pins over | runs/17 (`14b3ca9`) |
-| slew | 320 ps | no pin over at any corner (worst 286.4 ps at the slow corner) | runs/17 (`14b3ca9`) |
-| placed instances | about 67,000 at placement, 75,000 after trees and repairs (the corrected plan; first 50,000) | 67,327 at placement, 72,406 in the final database, plus taps, fill and 14 macros | runs/18 (`6dc88be`) |
-| utilization | 53% at first placement | 53.0% at placement | runs/18 (`6dc88be`) |
-| SLVT share | at most 28% | 3.24% (2,347 of 72,406 cells) | runs/17 (`14b3ca9`) |
-| hits, LLRs per core cycle | at least 32 | 32.00 (2,048 beats in 2,048 cycles) | bench `test=workload`, in sign-off of runs/18 (`6dc88be`) |
-| hit latency, core cycles | at most 7 | 6, from the `dm_` handshake to the decoder taking the beat | bench `test=workload`, in sign-off of runs/18 (`6dc88be`) |
-| global route overflow | 0 | 0 | runs/17 (`14b3ca9`) |
-| detailed route violations | 0 | 0 after the detailed route and 0 after the ECO's route | runs/17 (`14b3ca9`) |
-| DRC | no class of error beyond a stock block's | 0 judged markers; 185,300 in 17 rules that stock blocks break too (118 of 588 windows) | runs/17 (`14b3ca9`) |
-| static IR drop per rail | 3% | 2.11% VDD, 2.32% VSS, worst at the tag arrays (feed points at 24 and 29 bump sites) | runs/17 (`14b3ca9`) |
-| scan chains | 16 | 16, shifted clean by `scripts/scan_shift.sh` on the final database | runs/17 (`14b3ca9`) |
-| rate changes | no lost or reordered beat, no pulse under half a `clk_hi` period | 8 changes under load pass on the RTL and on the synthesized and final netlists; shortest pulse 471.0 ps in zero-delay simulation | bench `test=rate`, `tb/rate_probe.sh`, runs/17 (`14b3ca9`), runs/18 (`6dc88be`) |
-| coverage | 90% of lines and of branches | 100% of lines, 99.8% of branches | runs/18 (`6dc88be`, sign-off) |
-| mutants caught | 26 of 30, 14 of 20 in control logic | 30 of 30, 19 of 20; 109 survives in sign-off and is proved equivalent by `tests/walk_owner/prove.sh` | runs/18 (`6dc88be`, sign-off), runs/05 |
-| power on the hit window (1507 to 3391 ns), typical corner, `fast` | goal 78 mW | release 1.1 candidate 65.86 mW (clock tree 8.09, leakage 1.97); release 1.0 106.48 mW | runs/22 (`8634e7a`); runs/19 (`6dc88be`) |
-| power on the whole workload run | reported, no limit | release 1.1 candidate 63.12 mW; release 1.0 102.50 mW | runs/22 (`8634e7a`); runs/18 (`6dc88be`) |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS in `make signoff` of the release commit and with `--release`: 31 checks pass, frozen, antenna and levels not applicable; run 17's database, rebuilt unchanged | runs/18 (`6dc88be`), runs/17 (`14b3ca9`) |
+| clock slew at the registers | 60 ps at the typical corner (sign-off) | 46.69 ps, 0 of 11,155 clock pins over | runs/23 (`816dd42`) |
+| slew | 320 ps | no pin over at any corner (worst 312.7 ps at the slow corner) | runs/23 (`816dd42`) |
+| placed instances | about 67,000 at placement, 75,000 after trees and repairs (the corrected plan; first 50,000) | 67,208 at placement, 72,097 in the final database, plus taps, fill and 14 macros | runs/23 (`816dd42`) |
+| utilization | 53% at first placement | 53.0% at placement | runs/23 (`816dd42`) |
+| SLVT share | at most 28% | 2.88% (2,073 of 72,097 cells) | runs/23 (`816dd42`) |
+| hits, LLRs per core cycle | at least 32 | 32.00 (2,048 beats in 2,048 cycles) | bench `test=workload`, in sign-off of runs/23 (`816dd42`) |
+| hit latency, core cycles | at most 7 | 6, from the `dm_` handshake to the decoder taking the beat | bench `test=workload`, in sign-off of runs/23 (`816dd42`) |
+| global route overflow | 0 | 0 | runs/23 (`816dd42`) |
+| detailed route violations | 0 | 0 after the detailed route and 0 after the ECO's route | runs/23 (`816dd42`) |
+| DRC | no class of error beyond a stock block's | 0 judged markers; 182,774 in 18 rules that stock blocks break too (118 of 588 windows) | runs/23 (`816dd42`) |
+| static IR drop per rail | 3% | 1.42% VDD, 1.34% VSS, worst at clock tree leaves (feed points at 24 and 29 bump sites) | runs/23 (`816dd42`) |
+| scan chains | 16 | 16, shifted clean by `scripts/scan_shift.sh` on the final database (761 shift cycles) | runs/23 (`816dd42`) |
+| rate changes | no lost or reordered beat, no pulse under half a `clk_hi` period | 8 changes under load pass on the RTL and on the synthesized and final netlists; shortest pulse 471.0 ps in zero-delay simulation | bench `test=rate`, `tb/rate_probe.sh`, runs/23 (`816dd42`) |
+| coverage | 90% of lines and of branches | 100% of lines, 99.8% of branches | runs/23 (`816dd42`) (sign-off) |
+| mutants caught | 26 of 30, 14 of 20 in control logic | 30 of 30, 19 of 20; 109 survives in sign-off and is proved equivalent by `tests/walk_owner/prove.sh` | runs/23 (`816dd42`) (sign-off), runs/05 |
+| power on the hit window (1507 to 3391 ns), typical corner, `fast` | goal 78 mW | release 1.1 65.86 mW (clock tree 8.09, leakage 1.97); release 1.0 106.48 mW | runs/23 (`816dd42`); runs/19 (`6dc88be`) |
+| power on the whole workload run | reported, no limit | release 1.1 63.12 mW; release 1.0 102.50 mW | runs/23 (`816dd42`); runs/18 (`6dc88be`) |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS in `make signoff` of the release commit and with `--release`: 31 checks pass, frozen, antenna and levels not applicable | runs/24 (`84fa7f4`), runs/23 (`816dd42`) |
 
 Figures that involve the SRAM macros rest on their typical-only timing views
-and are estimates. Run 18 (`6dc88be`, release 1.0) rebuilt run 17's
-database unchanged, so each figure of run 17 is also run 18's.
+and are estimates.
 
-**Release 1.0** is commit `6dc88be`. Its tag `v1.0` is made locally at
-release and does not travel with the landed history, so the Releases table
-below names the commit. Run 18 (runs/18) is
-`make signoff` from a clean checkout of that commit with an empty build/:
-the flow to GDS with the ECO stage, SIGNOFF PASS in its own sign-off step
-(31 checks pass; frozen, antenna and levels not applicable), and our scan
-shift, clock, SLVT, four-state, clock switch, rate probe and floorplan
-checks passing on its database. `signoff run signoff/hsb.toml --release`
-on the same build then gave SIGNOFF PASS with the same 31 checks. The
-build repeated run 17 exactly (same netlist, GDS equal but for its header
-dates, SPEF equal but for the date line, 125 of sign-off's 126 figures
-equal, the other a run time), so the figures above, made by run 17 from
-commit `14b3ca9` with the same flow inputs, are release 1.0's.
+**Release 1.1** is commit `84fa7f4`, tagged `v1.1` locally (a tag does not
+travel with the landed history, so the Releases table names the commit).
+It recovers power and changes nothing that a user of the block sees. Every
+SRAM macro clock now passes a clock gate: one per data bank, enabled by the
+bank's request decoded from registers, one per tag array way, and one on
+each side of each FIFO, each forced on while its domain is in reset and
+opened by `scan_en`. The gates stand where the SRAM leaf buffers stood, and
+the clock tree's early leaves and branches were downsized. On the window of
+sustained hits the block draws 65.86 mW against release 1.0's 106.48 mW.
+Run 24 (runs/24) is `make signoff` from a clean checkout of that commit
+with an empty build/: the flow to GDS with the ECO stage, SIGNOFF PASS in
+its own sign-off step (31 checks pass; frozen, antenna and levels not
+applicable), and our scan shift, clock, SLVT, four-state, clock switch,
+rate probe and floorplan checks passing on its database. `signoff run
+signoff/hsb.toml --release` on the same build then gave SIGNOFF PASS, and
+`--record`, in a run of its own, wrote `runs/signoff.csv`. The build
+repeated run 23 (same netlist, SPEF equal but for its date line, 125 of
+sign-off's 126 figures equal, the other a run time), so the figures above,
+made by run 23, are release 1.1's.
+
+Run 23 (runs/23) found and repaired the one miss of the first release 1.1
+build (run 22, runs/22): 12 test enable pins of the output queue's clock
+gate copies at 326.8 ps against the 320 ps slew limit at the fast corner.
+The ECO stage now splits a test enable net that comes near the limit on the
+extracted parasitics.
+
+**Release 1.0** is commit `6dc88be` (runs/18): `make signoff` from a clean
+checkout gave SIGNOFF PASS in its own sign-off step and with `--release`,
+and repeated run 17 exactly. Its figures are run 17's and stand in runs/17.
+It stays buildable from its own checkout: `make place THREADS=2` of a clean
+checkout of `6dc88be` on the current machine gave run 17's placement again
+(67,327 cells, 9,838 um2 of cells, setup WNS +1.3 ps in `fast`); its later
+stages were not run again.
 
 The design is **signed off**: SIGNOFF PASS for `hsb` in `fast`,
-`powersave` and `shift` at the slow, typical and fast corners, with run
-17's record in `runs/signoff.csv`. (Run 17's own sign-off step had failed
-only on the project's files, the views of run 14, a pending row with
-nothing left under it and the record of run 10; commits `8acfbfb` and
-`ab2d62f` renewed them without touching the flow's inputs.) Our scan shift, clock, SLVT, four-state,
-clock switch, rate probe and floorplan checks pass on run 17's database and
-run inside `make signoff`. Nothing is pending in `signoff/pending`.
+`powersave` and `shift` at the slow, typical and fast corners, with run 24's
+record in `runs/signoff.csv`. Our scan shift, clock, SLVT, four-state, clock
+switch, rate probe and floorplan checks pass on run 24's database and run
+inside `make signoff`. Nothing is pending in `signoff/pending`.
 
-Open items and known weaknesses (listed in runs/17 and runs/18):
+Open items and known weaknesses:
 - Every figure through the SRAM macros rests on their typical-only timing
   views and is an estimate, in the Liberty views too.
 - The sign-off's DRC deck ran on 118 of the layout's 588 windows
-  (run 17); the other windows were not checked.
+  (run 23); the other windows were not checked.
 - Equivalence leaves `scan_out` unchecked and rests two compare points on
   random simulation.
-- Sign-off's `clock_skew_ns` (157.4 ps) has no limit. It is the spread of
-  `scan_clk` over both trees in `shift`, which are not balanced against
-  each other (*Issoudun-HSB integration*, Clocks).
+- Sign-off's `clock_skew_ns` (141.9 ps in run 23) has no limit. It is the
+  spread of `scan_clk` over both trees in `shift`, which are not balanced
+  against each other (*Issoudun-HSB integration*, Clocks).
 - The integration SDC names a port register's clock pin as
   `-reference_pin`, so it changes whenever the tree changes.
-- The ECO route learns one blocked pin per try (about 20 minutes of the
-  ECO stage in run 17).
-- The placed cell count (72,406) stays well above the requirement's
+- The ECO route learns one blocked pin per try (one retry in run 23).
+- The placed cell count (72,097) stays well above the requirement's
   estimate of 50,000; nothing was cut or padded to move it.
+- The power figures are sign-off's at the typical corner in `fast`, with the
+  activity of the locked workload run; the macros' fixed supply figures
+  (24.4 mW) are the specification's and were not measured.
 
 The RTL is frozen at commit `0206cbe` (see *Issoudun-HSB plan*, RTL freeze,
 for the frozen outline). A later RTL change needs a reason from a report, a
@@ -92,7 +111,7 @@ the notch free on every layer, Liberty per mode at the slow and fast
 corners, integration SDC per mode, the final netlist and the SPEF. The
 LEF, the Liberty files and the SDC are also committed under `views/`, where
 sign-off compares them with those just built; those committed now are run
-17's. *Issoudun-HSB integration* describes them, and *Issoudun-HSB rate
+23's. *Issoudun-HSB integration* describes them, and *Issoudun-HSB rate
 switch* the rate change sequence.
 
 ## Releases
@@ -100,7 +119,7 @@ switch* the rate change sequence.
 | version | commit | run record | what changed |
 |---|---|---|---|
 | 1.0 | `6dc88be` | `runs/18-release.rst` (built by run 18, the same build as run 17) | first signed-off release: the full block with its 14 SRAM macros on the L outline, SIGNOFF PASS in all three modes at every corner |
-| 1.1 | not made yet; candidate built from `8634e7a` | `runs/22-release-candidate.rst` (sign-off fails on 12 test-enable pins over the slew limit at the fast corner) | power recovery: clock gates on the SRAM macro clocks, and power judged on a window of the sustained-hit phase |
+| 1.1 | `84fa7f4` | `runs/24-release.rst` (built by run 24, the same build as run 23) | power recovery: clock gates on every SRAM macro clock, a trimmed clock tree, power judged on a window of the sustained-hit phase (65.86 mW against 106.48 mW), and the ECO's split of test enable nets near the slew limit |
 
 ## Layout of the repository
 
