@@ -42,6 +42,7 @@ run stage reached            NUM_PROCESSES WNS (ps)   TNS     hold      overflow
 22  final, after ECO         48            +1.7       0       +3.4      0          0     72,093 --
 23  final, after ECO         48            +1.7       0       +3.4      0          0     72,097 --
 24  final, after ECO (1.1)   48            +1.7       0       +3.4      0          0     72,097 --
+25  final, after ECO (1.1)   48            +1.7       0       +3.4      0          0     72,097 --
 === ======================== ============= ========== ======= ========= ========== ===== ====== =============
 
 (1) router violations after the last pass; the kit's DRC deck has not run.
@@ -67,7 +68,9 @@ of the test enable net that run 22 left over the slew limit; its sign-off
 passes (see its record). Run 24 is release 1.1: ``make signoff`` from a
 clean checkout of ``84fa7f4``. It repeated run 23 (same netlist, SPEF equal
 but for its date line, 125 of sign-off's 126 figures equal, the other a run
-time).
+time). Run 25 built ``84fa7f4`` again, in a new session with an empty
+build folder. Its ten views are equal to the committed ones, and its
+report gives every recorded figure of run 24 again (see its record).
 
 Runs 20 and 21 judge release 1.1's clock gates and tree trim before
 routing (see their record). Both were stopped when their machine was shut

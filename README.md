@@ -37,7 +37,7 @@ outline and three signoff modes (`fast`, `powersave`, `shift`).
 | mutants caught | 26 of 30, 14 of 20 in control logic | 30 of 30, 19 of 20; 109 survives in sign-off and is proved equivalent by `tests/walk_owner/prove.sh` | runs/23 (`816dd42`) (sign-off), runs/05 |
 | power on the hit window (1507 to 3391 ns), typical corner, `fast` | goal 78 mW | release 1.1 65.86 mW (clock tree 8.09, leakage 1.97); release 1.0 106.48 mW | runs/23 (`816dd42`); runs/19 (`6dc88be`) |
 | power on the whole workload run | reported, no limit | release 1.1 63.12 mW; release 1.0 102.50 mW | runs/23 (`816dd42`); runs/18 (`6dc88be`) |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS in `make signoff` of the release commit and with `--release`: 31 checks pass, frozen, antenna and levels not applicable | runs/24 (`84fa7f4`), runs/23 (`816dd42`) |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS in `make signoff` of the release commit and with `--release`: 31 checks pass, frozen, antenna and levels not applicable | runs/24 and runs/25 (`84fa7f4`), runs/23 (`816dd42`) |
 
 Figures that involve the SRAM macros rest on their typical-only timing views
 and are estimates.
@@ -60,7 +60,11 @@ signoff/hsb.toml --release` on the same build then gave SIGNOFF PASS, and
 `--record`, in a run of its own, wrote `runs/signoff.csv`. The build
 repeated run 23 (same netlist, SPEF equal but for its date line, 125 of
 sign-off's 126 figures equal, the other a run time), so the figures above,
-made by run 23, are release 1.1's.
+made by run 23, are release 1.1's. Run 25 (runs/25) built the same
+commit again in a later session from an empty build folder. It gave
+SIGNOFF PASS in make's own sign-off step and with `--release`, our checks
+passed, all ten views were equal to the committed ones, and all 16
+recorded figures were equal to run 24's.
 
 Run 23 (runs/23) found and repaired the one miss of the first release 1.1
 build (run 22, runs/22): 12 test enable pins of the output queue's clock
