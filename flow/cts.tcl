@@ -8,7 +8,7 @@ set db [ord::get_db]
 # PARASITICS
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
-set_routing_layers -signal M2-M7 -clock M4-M7
+set_routing_layers -signal M2-M7 -clock M6-M7
 
 # SWITCH AND CLOCK GATES
 # The switch legs, both test muxes and every clock gate of the RTL are part
@@ -232,20 +232,5 @@ report_clock_latency -clock {core_clk fab_clk}
 report_worst_slack -max
 report_worst_slack -min
 report_tns
-
-# TRUNK WIDTH
-# The nets above the first branch level run 50 to 200 um. In run 27 the
-# router put a third of one such net on M5 instead of M6 and M7, its
-# resistance rose by a fifth and the branches below it came 15 ps later
-# than in release 1.1. They are routed at twice the width.
-create_ndr -name clock_trunk -width "M4:0.048 M5:0.048 M6:0.064 M7:0.064"
-set trunk_nets 0
-foreach inst [$block getInsts] {
-  if {[regexp {^(core|fab)_clk_(root|trunk_branch[2-9]_\d+)$} [$inst getName]]} {
-    assign_ndr -ndr clock_trunk -net [[[$inst findITerm Y] getNet] getName]
-    incr trunk_nets
-  }
-}
-puts "clock trunk: $trunk_nets nets at twice the width"
 
 write_db $::env(RESULTS_DIR)/4_1_tree.odb

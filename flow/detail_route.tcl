@@ -15,7 +15,7 @@ global_connect
 check_placement -verbose
 
 # DETAILED ROUTE
-set_routing_layers -signal M2-M7 -clock M4-M7
+set_routing_layers -signal M2-M7 -clock M6-M7
 detailed_route \
   -output_drc $::env(RESULTS_DIR)/reports/5_2_route_drc.rpt \
   -output_maze $::env(RESULTS_DIR)/logs/5_2_maze.log \

@@ -37,7 +37,7 @@ if {$mode eq "shift"} {
   unset_case_analysis [get_ports scan_en]
 }
 source $::env(PLATFORM_DIR)/setRC.tcl
-set_routing_layers -signal M2-M7 -clock M4-M7
+set_routing_layers -signal M2-M7 -clock M6-M7
 set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*}]
 
 proc slack_line {mode} {

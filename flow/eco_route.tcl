@@ -78,7 +78,7 @@ if {[llength $unguided]} {
 # FILL
 # The rows are filled before routing, as for the first route, so that the
 # router sees the same rails around the kept wires.
-set_routing_layers -signal M2-M7 -clock M4-M7
+set_routing_layers -signal M2-M7 -clock M6-M7
 set fillers {}
 foreach master {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
   lappend fillers ${master}_ASAP7_75t_L ${master}_ASAP7_75t_SL

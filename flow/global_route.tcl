@@ -9,9 +9,15 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
 
 # ROUTING LAYERS
-# Signals stay on M1 to M7, clocks on M4 to M7, and M8 and M9 carry the
-# grid. A quarter of each layer is kept back for the detailed router.
-set_routing_layers -signal M2-M7 -clock M4-M7
+# Signals stay on M1 to M7 and M8 and M9 carry the grid. The global router
+# applies the clock range to the clock nets that reach no register clock
+# pin: the root, the trunk and its branch levels, the switch and the nets
+# into the clock gates. These stay on M6 and M7; the leaf nets take the
+# signal range. With M4 to M7 allowed, run 30's router put two upper
+# branch nets wholly on M4 and M5 (119 and 104 um), and the core insertion
+# at global route came 10 ps above release 1.1's. A quarter of each layer
+# is kept back for the detailed router.
+set_routing_layers -signal M2-M7 -clock M6-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 
 # GLOBAL ROUTE

@@ -120,7 +120,7 @@ foreach name [dict keys $changed] {
 puts "metal: nets to route: [llength $routed] ([join $routed {, }])"
 
 set start [clock milliseconds]
-set_routing_layers -signal M2-M7 -clock M4-M7
+set_routing_layers -signal M2-M7 -clock M6-M7
 global_route -verbose
 puts "metal: global route in [seconds_since $start] s"
 

@@ -13,7 +13,7 @@ set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
 
 # ROUTING LAYERS
 # Signals stay on M1 to M7, M8 and M9 carry the grid.
-set_routing_layers -signal M2-M7 -clock M4-M7
+set_routing_layers -signal M2-M7 -clock M6-M7
 
 # CELLS
 # The platform bars its smallest cells, DFFHQx4 has no scan twin, and scan

@@ -21,7 +21,7 @@ if {$mode eq "shift"} {
 # PARASITICS
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
-set_routing_layers -signal M2-M7 -clock M4-M7
+set_routing_layers -signal M2-M7 -clock M6-M7
 estimate_parasitics -placement
 
 # CELLS
