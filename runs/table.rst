@@ -50,6 +50,7 @@ run stage reached            NUM_PROCESSES WNS (ps)   TNS     hold      overflow
 28  metal-only trial (27)    48            +2.3       0       +3.2      --         0     74,154 10,806
 30  global route, repaired   48            +4.8       0       +7.2      0          --    --     --
 30  detailed route, ECO (4)  48            +0.5       0       +3.0      0          0     --     --
+31  global route (run 30)    48            +23.5      0       +10.0     0          --    --     --
 === ======================== ============= ========== ======= ========= ========== ===== ====== =============
 
 (1) router violations after the last pass; the kit's DRC deck has not run.
@@ -89,6 +90,8 @@ Run 28 routes a metal-only change onto a spare buffer on run 27's final
 database, three nets rerouted and every other net held (see its record).
 Run 30 builds the fixes for run 27's insertion and was stopped in the
 ECO's route; the insertion before the ECO is as run 27's (see its record).
+Run 31 routes run 30's tree globally with the upper clock nets on M6 and M7
+only (see its record).
 
 Runs 20 and 21 judge release 1.1's clock gates and tree trim before
 routing (see their record). Both were stopped when their machine was shut
