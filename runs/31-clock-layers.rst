@@ -5,7 +5,7 @@ Run 31 looks for the cause of run 30's core insertion and tries one fix at
 global route, on run 30's tree database (``4_cts.odb``, ``THREADS=8``), in a
 scratch folder with a copy of the global route script that differs from
 ``flow/global_route.tcl`` only as described here. It ran from 07:00 to
-07:37.
+07:23.
 
 What was read
 -------------
