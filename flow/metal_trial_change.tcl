@@ -16,10 +16,19 @@ proc centre {box} {
 
 # UNUSED SPARE BUFFERS
 # A buffer of a cluster is unused while its input is on the net of its own
-# cluster's tie-low cell and its output drives nothing.
+# cluster's tie-low cell and its output drives nothing. METAL_EXCLUDE names
+# spares that the trial must not take: no check here sees whether held
+# wires leave a spare's pins reachable, and on run 32's database the first
+# pick, spare_c066_buf2, had its output pin under a held M2 wire, so the
+# route of the change left a short (run 34).
+set excluded [expr {[info exists ::env(METAL_EXCLUDE)] ? $::env(METAL_EXCLUDE) : ""}]
 set spares {}
 foreach inst [$block getInsts] {
   if {![regexp {^spare_([^_]+)_buf\d+$} [$inst getName] -> cluster]} {
+    continue
+  }
+  if {[$inst getName] in $excluded} {
+    puts "metal: trial: [$inst getName] excluded by METAL_EXCLUDE"
     continue
   }
   set tie [$block findInst spare_${cluster}_tielo]
