@@ -274,7 +274,7 @@ stood.
        inserted before stitching and chained like every register, never
        last in a chain. Only the reset flop and the switch spares stay off
        the chains, as synchronizer and switch stages.
-     - the scan shift through the 16 chains on run 27's final database and
+     - the scan shift through the 16 chains on run 32's final database and
        our scan check, which names each spare left off the chains and its
        reason; the spare-cell report (every spare scan flop's QN reaches a
        scan input)
@@ -288,7 +288,8 @@ stood.
      - The metal-only route rewires only the changed nets and holds every
        other net as special wiring. It is tried once on release 1.2's final
        database with a change that keeps the function.
-     - the trial of run 28: ``frozen`` with ``base_layers``,
+     - the trials of run 28 (on run 27's database) and run 34 (on run
+       32's, the release candidate's): ``frozen`` with ``base_layers``,
        ``clock_tree``, ``ports``, ``pins`` and ``outline``, the nets
        rerouted, our comparison of every clock net's wires and vias, and
        ``signoff run --only timing``
@@ -303,8 +304,9 @@ stood.
        database, and a digest of it with the tool versions and the platform
        files' checksums is committed as a view that sign-off's ``rebuilt``
        compares in every later build.
-     - ``rebuilt`` on ``views/hsb_instances.txt`` in the release build and
-       in its repeat
+     - ``rebuilt`` on ``views/hsb_instances.txt``; runs 32 and 33, two
+       clean builds of one commit, wrote equal digests. The release build
+       and its repeat have not run yet
    * - E4
      - A bypass term in all 32 S5 lanes, or a bank enable in a pair
        channel. With the clusters pushed out of the lanes, the output queue
@@ -316,7 +318,7 @@ stood.
        placement is compared with release 1.1's, and the distance report
        covers every logic site.
      - the spare-cell report (reach from every site, clusters by zone) and
-       the placement report's S5 path (run 26 and run 27)
+       the placement report's S5 path (runs 26, 27 and 32)
    * - E5
      - A crossing fix at the south edge needs two receiving flops of one
        domain beside a sender of the other, and a fix of the switch
@@ -329,7 +331,7 @@ stood.
        buffer nets, counted against the insertion limit.
      - the spare-cell report by domain and our clock report (spare sinks of
        each tree, the switch spares on each port buffer net, core insertion
-       with them) on run 27's final database
+       with them) on run 32's final database
 
 Protocol models
 ---------------

@@ -51,6 +51,9 @@ run stage reached            NUM_PROCESSES WNS (ps)   TNS     hold      overflow
 30  global route, repaired   48            +4.8       0       +7.2      0          --    --     --
 30  detailed route, ECO (4)  48            +0.5       0       +3.0      0          0     --     --
 31  global route (run 30)    48            +23.5      0       +10.0     0          --    --     --
+32  final, after ECO         48            +0.7       0       +3.2      0          0     74,224 10,806
+33  final, after ECO         48            +0.7       0       +3.2      0          0     74,224 10,806
+34  metal-only trial (33)    48            +0.7       0       +3.2      --         0     74,224 10,806
 === ======================== ============= ========== ======= ========= ========== ===== ====== =============
 
 (1) router violations after the last pass; the kit's DRC deck has not run.
@@ -91,7 +94,10 @@ database, three nets rerouted and every other net held (see its record).
 Run 30 builds the fixes for run 27's insertion and was stopped in the
 ECO's route; the insertion before the ECO is as run 27's (see its record).
 Run 31 routes run 30's tree globally with the upper clock nets on M6 and M7
-only (see its record).
+only (see its record). Runs 32 and 33 build the release 1.2 candidate twice
+from clean checkouts of one commit, with equal digests (see their record).
+Run 34 routes a metal-only change on run 33's final database; its first
+pick of a spare left a short with a held net (see its record).
 
 Runs 20 and 21 judge release 1.1's clock gates and tree trim before
 routing (see their record). Both were stopped when their machine was shut

@@ -8,9 +8,9 @@ the LDPC decoder and writes them back, companded to 4 bits, into a 32 KB
 block, `hsb`, in ASAP7 at 1.0625 GHz, with 14 SRAM macros on an L-shaped
 outline and three signoff modes (`fast`, `powersave`, `shift`).
 
-![routed hsb, run 24](doc/images/hsb_routed.png)
+![routed hsb with the spare clusters, run 32](doc/images/hsb_routed.png)
 
-![placed hsb with the spare clusters in magenta, run 27](doc/images/hsb_spares_placed.png)
+![placed hsb with the spare clusters in magenta, run 32](doc/images/hsb_spares_placed.png)
 
 | target | limit | measured | run (commit) |
 |---|---|---|---|
@@ -39,15 +39,15 @@ outline and three signoff modes (`fast`, `powersave`, `shift`).
 | mutants caught | 26 of 30, 14 of 20 in control logic | 30 of 30, 19 of 20; 109 survives in sign-off and is proved equivalent by `tests/walk_owner/prove.sh` | runs/23 (`816dd42`) (sign-off), runs/05 |
 | power on the hit window (1507 to 3391 ns), typical corner, `fast` | goal 78 mW | release 1.1 65.86 mW (clock tree 8.09, leakage 1.97); release 1.0 106.48 mW | runs/23 (`816dd42`); runs/19 (`6dc88be`) |
 | power on the whole workload run | reported, no limit | release 1.1 63.12 mW; release 1.0 102.50 mW | runs/23 (`816dd42`); runs/18 (`6dc88be`) |
-| spare cells | about 2% of the cell area, every logic site within about 15 um of a cluster | run 27: 2,098 cells, 267.7 um2 (2.5% of the cell area) in 99 clusters (65 full, 12 mixed, 20 reduced, 2 switch); 255 spare flops on `core_clk` (225) and `fab_clk` (30) trees and 4 on the source clock buffers; worst site 14.07 um from a spare over 1,686,962 sites; utilization at placement 53.7% against 53.0% | runs/27 (`2c70e54`) |
-| S5 worst slack at placement | kept from release 1.1 | run 27 +0.2 ps in `fast`, +402.9 ps in `powersave`; release 1.1 +0.8 ps and +403.5 ps | runs/27 (`2c70e54`), runs/26 |
-| power on the hit window with spares | goal 78 mW | run 27 66.43 mW (clock tree 8.19 mW) against release 1.1's 65.86 mW | runs/27 (`2c70e54`) |
+| spare cells | about 2% of the cell area, every logic site within about 15 um of a cluster | run 32: 2,033 cells, 256.1 um2 (2.4% of the cell area) in 99 clusters (60 full, 12 mixed, 25 reduced, 2 switch; by domain 91 `core_clk`, 6 `fab_clk`, one on each of `clk_hi` and `clk_lo`); 240 spare flops on the `core_clk` (210) and `fab_clk` (30) trees and 4 on the source clock buffers; worst site 14.07 um from a spare over 1,686,962 sites; utilization at placement 53.7% against 53.0% | runs/32 (`549c4aa`) |
+| S5 worst slack at placement | kept from release 1.1 | run 32 +0.3 ps in `fast`, +403.0 ps in `powersave`; release 1.1 +0.8 ps and +403.5 ps | runs/32 (`549c4aa`), runs/26 |
+| power on the hit window with spares | goal 78 mW | run 32 66.29 mW (clock tree 8.16 mW) against release 1.1's 65.86 mW | runs/32 (`549c4aa`) |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS in `make signoff` of the release commit and with `--release`: 31 checks pass, frozen, antenna and levels not applicable | runs/24 and runs/25 (`84fa7f4`), runs/23 (`816dd42`) |
 
 Figures that involve the SRAM macros rest on their typical-only timing views
 and are estimates.
 
-**Release 1.2**, spare cells in the base layers, is being built and is not
+**Release 1.2**, spare cells in the base layers, has a candidate and is not
 released. It changes nothing that a user of the block sees. About 2% of
 the cell area goes into clusters of spare gates, scan flops, reset flops
 and tie cells on a staggered 20 um grid, in the pair channels and at the
@@ -57,12 +57,19 @@ chains and the spare flops on the tree of the nearest registers' domain,
 two on each source clock beside the switch. A spare-cell report runs in
 `make signoff` and in CI, and the final database's instance digest
 (`views/hsb_instances.txt`) is a view that sign-off's `rebuilt` compares
-with every later build. The first build, run 27 (runs/27), passed sign-off
-but for `record`, whose cell area the spares move by design, and our
-checks but for the clock report: the core insertion came to 350.3 ps in
-`powersave` against 350 ps. Run 30's fixes did not lower it (runs/30). The
-route of a metal-only change was tried on run 27's final database (run
-28).
+with every later build. The first build, run 27, missed the core insertion
+limit (350.3 ps in `powersave`); the global router had put upper branch
+nets of the tree on M4 and M5, and the clock nets above the leaves are now
+routed on M6 and M7 only (run 31). Runs 32 and 33 built commit `549c4aa`
+twice from clean checkouts: sign-off passed every check but `rebuilt` and
+`record`, which compare with the earlier views and release 1.1's record,
+our checks passed on run 32 (core insertion 344.1 ps, skew 72.1 ps), and
+both builds wrote the same instance digest and views. Commit `d3a0c4f`
+holds run 32's record (`--record`), views and digest. The release build of
+that content from a clean checkout, with `--release`, and its repeat have
+not run yet. The route of a metal-only change was tried on run 32's final
+database (run 34), after a first pick of a spare whose output pin lay
+under a held wire left a short.
 
 **Release 1.1** is commit `84fa7f4`, tagged `v1.1` locally (a tag does not
 travel with the landed history, so the Releases table names the commit).
@@ -109,16 +116,18 @@ switch, rate probe and floorplan checks pass on run 24's database and run
 inside `make signoff`. Nothing is pending in `signoff/pending`.
 
 Open items and known weaknesses:
-- Release 1.2 is not built yet. Run 27 missed the core insertion limit by
-  0.3 ps (350.3 ps in `powersave` at the slow corner, extracted) and the
-  plan's tree part (268.1 against 265 ps). Run 30, with spare flops on the
-  leaves of their nearest registers, remote clusters reduced and the nets
-  above the first branch level at twice the width, gave 350.0 ps before
-  its ECO and was stopped in the ECO's route (runs/30). The cause, a wire
-  in the upper tree about 12 ps slower than in release 1.1, is open.
-- `runs/signoff.csv` still holds release 1.1's figures, and run 27's cell
-  area is 2.6% above it, so the next candidate build renews it with
-  `--record` before the release build.
+- Release 1.2 is not released: its release build from a clean checkout,
+  `--release` on that build and the repeat build have not run. Its
+  candidate (runs 32 and 33) passes; `runs/signoff.csv` and the committed
+  views and digest are run 32's, so release 1.1's figures in the table above
+  stand for release 1.1 only.
+- The core insertion at global route (329.2 ps in run 31) is 15 ps below
+  the extracted figure (344.1 ps in run 32), where release 1.1 read the
+  same at both; the cause was not looked for.
+- The metal-only trial's change script does not check that held wires
+  leave a spare's pins reachable. Its first pick on run 32's database did
+  not, the route left a short with a held net, and the trial was run again
+  with that spare excluded (`METAL_EXCLUDE`, runs/34).
 - Every figure through the SRAM macros rests on their typical-only timing
   views and is an estimate, in the Liberty views too.
 - The sign-off's DRC deck ran on 118 of the layout's 588 windows
@@ -147,7 +156,7 @@ the notch free on every layer, Liberty per mode at the slow and fast
 corners, integration SDC per mode, the final netlist and the SPEF. The
 LEF, the Liberty files and the SDC are also committed under `views/`, where
 sign-off compares them with those just built; those committed now are run
-27's, with the instance digest, and release 1.1's stand at its commit. *Issoudun-HSB integration* describes them, and *Issoudun-HSB rate
+32's, with the instance digest, and release 1.1's stand at its commit. *Issoudun-HSB integration* describes them, and *Issoudun-HSB rate
 switch* the rate change sequence.
 
 ## Releases
