@@ -651,8 +651,8 @@ cells and every output open, so they change no port, arc or constraint of
 the views. A chip-level tool must keep them: they are ``dont_touch`` but
 for the flops, whose clock pins sit on the block's trees.
 
-* The spare scan flops are on the 16 chains, which then hold 707 or 708
-  flops each (run 27), and never end one.
+* The spare scan flops are on the 16 chains, which then hold 706 to 708
+  flops each (run 32), and never end one.
 * Each source clock's port buffer also drives two spare flops beside the
   switch, and the core insertion includes their load.
 * ``views/hsb_instances.txt`` holds the count and checksum of every kind of
