@@ -54,6 +54,11 @@ run stage reached            NUM_PROCESSES WNS (ps)   TNS     hold      overflow
 32  final, after ECO         48            +0.7       0       +3.2      0          0     74,224 10,806
 33  final, after ECO         48            +0.7       0       +3.2      0          0     74,224 10,806
 34  metal-only trial (33)    48            +0.7       0       +3.2      --         0     74,224 10,806
+35  final, after ECO (1.2)   48            +0.7       0       +3.2      0          0     74,224 10,806
+36  final, after ECO (1.2)   48            +0.7       0       +3.2      0          0     74,224 10,806
+37  placement (1.1)          48            +0.8       0       not run   not run    --    67,208 9,853
+37  placement (1.0)          48            +1.3       0       not run   not run    --    67,327 9,838
+38  reading of run 32        48            --         --      --        --         --    --     --
 === ======================== ============= ========== ======= ========= ========== ===== ====== =============
 
 (1) router violations after the last pass; the kit's DRC deck has not run.
@@ -98,6 +103,13 @@ only (see its record). Runs 32 and 33 build the release 1.2 candidate twice
 from clean checkouts of one commit, with equal digests (see their record).
 Run 34 routes a metal-only change on run 33's final database; its first
 pick of a spare left a short with a held net (see its record).
+Run 35 is release 1.2: ``make signoff`` from a clean checkout of the
+release commit ``cf2273a`` and ``--release`` on its build; run 36 built the
+same commit beside it with the same instance digest. Both repeat run 32
+(see their records). Run 37 places releases 1.1 and 1.0 again from their
+own checkouts. Run 38 builds nothing: it reads run 32's databases for the
+cause of the gap between the core insertion at global route and after
+extraction (see its record).
 
 Runs 20 and 21 judge release 1.1's clock gates and tree trim before
 routing (see their record). Both were stopped when their machine was shut
