@@ -222,7 +222,9 @@ stood.
      - the clock report on the tree database of run 20 and on run 23's
        final database: every SRAM clock pin inside release 1.0's window at
        both corners; sign-off's hold at the fast corner, +3.4 ps in run 23
-       as in release 1.0
+       as in release 1.0. In release 1.2 (run 35) the tree database passes,
+       and on the final database the four tag array ways arrive up to
+       2.9 ps before the window (a listed miss); hold is +3.2 ps
    * - P3
      - Tree buffers downsized to the slew limit. Core leaves between run 14's
        (68.96 ps slew, 362.0 ps) and run 17's (51.39 ps, 343.4 ps) give about
@@ -305,8 +307,9 @@ stood.
        files' checksums is committed as a view that sign-off's ``rebuilt``
        compares in every later build.
      - ``rebuilt`` on ``views/hsb_instances.txt``; runs 32 and 33, two
-       clean builds of one commit, wrote equal digests. The release build
-       and its repeat have not run yet
+       clean builds of one commit, wrote equal digests, and the release
+       build of release 1.2 (run 35) and its repeat (run 36) passed
+       ``rebuilt`` 11 of 11 against the committed digest and views
    * - E4
      - A bypass term in all 32 S5 lanes, or a bank enable in a pair
        channel. With the clusters pushed out of the lanes, the output queue

@@ -2,8 +2,8 @@ Issoudun-HSB integration
 ========================
 
 ``hsb`` is a hard block in ASAP7 with 14 SRAM macros on an L-shaped outline
-(72,097 cells in the final database of run 23, without taps, fill and the
-macros). The modem places two
+(74,224 cells in the final database of run 35, 2,033 of them spare cells,
+without taps, fill and the macros). The modem places two
 instances, one in each downlink decode pipeline, next to the dematcher, the
 LDPC decoder and the scheduler of that pipeline. Both instances use the
 same views. The behaviour at the ports is given in *Issoudun-HSB interface*
@@ -13,24 +13,30 @@ Coordinates are in microns, in the block's own frame (R0), with the origin at
 the southwest corner of the die and the notch to the northeast. Each
 measured figure below names the run that made it.
 
-Release 1.1 recovers power. It puts a clock gate at every SRAM clock pin
-and downsizes the clock tree's leaves and first-level branches whose sinks
+Release 1.1 recovered power. It put a clock gate at every SRAM clock pin
+and downsized the clock tree's leaves and first-level branches whose sinks
 are early. The outline, pins, modes, port budgets and constraints are those
 of release 1.0.
 
-The figures in these notes are run 23's. It started as ``make route THREADS=14``
-from a clean checkout of commit ``caf5f24`` with an empty build folder. The
-checkout was then moved to commit ``816dd42``, which changes only the ECO
-script, the ECO stage's list of inputs and the pending list, and ``make
-signoff THREADS=14 VIEW_JOBS=3`` ran on the same build. The stages before
-the ECO were not redone, since their inputs hash the same. Sign-off passes
-run 23's final database in ``fast``, ``powersave`` and ``shift`` at the
-slow, typical and fast corners (runs/23), and the views under ``views/``
-were made from it. Release 1.1 is commit ``84fa7f4``, built by run 24
-(runs/24), ``make signoff`` from a clean checkout of that commit. Run 24
-repeated run 23, with the same netlist, the SPEF equal but for its date
-line and 125 of sign-off's 126 figures equal (the other a run time), so run
-23's figures are release 1.1's. Release 1.0's figures are those of run 17
+Release 1.2 adds spare cells in the base layers, so that a later fix can be
+made by a metal-only change (see Spare cells), and has the global router
+put the clock nets above the leaves on M6 and M7. It keeps release 1.1's
+clock gates and tree trim, and its outline, pins, modes, port budgets and
+constraints are still those of release 1.0.
+
+The figures in these notes are release 1.2's. Release 1.2 is commit
+``cf2273a``, built by run 35 (runs/35), ``make signoff THREADS=7
+VIEW_JOBS=3`` from a clean checkout of that commit with an empty build
+folder. ``signoff run signoff/hsb.toml --release`` on the same build passes
+run 35's final database in ``fast``, ``powersave`` and ``shift`` at the
+slow, typical and fast corners. Run 35 repeated run 32, the build from
+which the views under ``views/`` were committed, with the same netlist, the
+SPEF equal but for its date line and 125 of sign-off's 126 figures equal
+(the other a run time), and it built the committed views again byte for
+byte. Run 36 (runs/36) repeated run 35 from another clean checkout of
+``cf2273a`` with the same result. Our own checks ran inside make on both
+builds and gave the same figures. Release 1.1's figures stay in runs/23 and
+at its commit, ``84fa7f4``. Release 1.0's figures are those of run 17
 (runs/17, runs/18).
 
 Outline and notch
@@ -68,10 +74,10 @@ The table was read from the clock-tree database of run 13
 terminal's box, layer and edge. Run 14 takes run 13's placement, so the two
 runs share their pins, and the same query on run 14's final database gives
 the same boxes. The floorplan, pin and grid scripts have not changed since
-run 14. Run 23's LEF abstract, made from its final database, is identical
-to release 1.0's and so to run 14's. We compared its pins with this table,
-and every row's count, layer and span agree. Spans give the first and last
-pin centre along the edge.
+run 14. Release 1.2's LEF abstract, made from run 35's final database, is
+identical to release 1.1's and release 1.0's, and so to run 14's. We
+compared its pins with this table, and every row's count, layer and span
+agree. Spans give the first and last pin centre along the edge.
 
 .. list-table::
    :header-rows: 1
@@ -199,7 +205,7 @@ layers of the block's grid (*Issoudun-HSB plan*, Power grid):
        (``VSS``) beside it
 
 The straps were read from run 13's database. Run 14's final database has the
-same ones, and run 23's abstract gives the strap centres, widths and
+same ones, and release 1.2's abstract gives the strap centres, widths and
 extents of the table. The supply ports have their pins on the 13 M9 straps.
 The abstract gives the M8 straps as pin shapes of the same ports as well
 (see Hand-off views).
@@ -221,12 +227,12 @@ VSS    171.08, 211.08, 251.08          21.08, 61.08, 101.08            9
 ====== =============================== =============================== =====
 
 The limit on static IR drop is 3% per rail (21 mV at the typical 0.7 V).
-Sign-off measured run 23 on the current grid (each layer joined to the next,
-M7 straps, macro grids), fed at the 24 ``VDD`` and 29 ``VSS`` sites above,
-with the block at 65.9 mW, its power in ``fast`` at the typical corner on
-the hit window of the workload run (1507 to 3391 ns). The SRAM macros' power
-is only what their Liberty and the specification's figures per macro state,
-so the drop is an estimate:
+Sign-off measured run 35 on the current grid (each layer joined to the
+next, M7 straps, macro grids), fed at the 24 ``VDD`` and 29 ``VSS`` sites
+above, with the block at 66.3 mW, its power in ``fast`` at the typical
+corner on the hit window of the workload run (1507 to 3391 ns). The SRAM
+macros' power is only what their Liberty and the specification's figures
+per macro state, so the drop is an estimate:
 
 .. list-table::
    :header-rows: 1
@@ -236,7 +242,7 @@ so the drop is an estimate:
      - worst pin
      - location (um)
    * - ``VDD``
-     - 1.42% (9.9 mV)
+     - 1.39% (9.8 mV)
      - core clock leaf ``core_clk_trunk_leaf_157``
      - (64.962, 123.390)
    * - ``VSS``
@@ -246,12 +252,13 @@ so the drop is an estimate:
 
 .. figure:: images/hsb_ir_drop.png
 
-   Static IR drop in run 23, drawn by ``scripts/ir_map.py`` from sign-off's
-   pin voltages, with one labelled panel per rail. The colour scale is in mV
-   with the percent of the 0.7 V supply beside it, and it ends at the 3%
-   limit. Squares mark the feed points on M9 and a circle the worst pin of
-   each rail. Grey marks areas without cell pins (the macros and their
-   channels).
+   Static IR drop in run 23 (release 1.1), drawn by ``scripts/ir_map.py``
+   from sign-off's pin voltages, with one labelled panel per rail. The
+   colour scale is in mV with the percent of the 0.7 V supply beside it,
+   and it ends at the 3% limit. Squares mark the feed points on M9 and a
+   circle the worst pin of each rail. Grey marks areas without cell pins
+   (the macros and their channels). The map has not been drawn again for
+   release 1.2, whose worst pins are the same two leaves.
 
 The block's drop is counted from the bump sites as ideal sources. The drop
 in the chip's bumps, package and any chip grid up to these sites adds to it,
@@ -273,7 +280,7 @@ port             source                   frequency  period      drives
 dematcher, decoder and scheduler of the same pipeline share the two PLLs
 with the block and run on the block's rate (see Rate handshake).
 
-In run 23 each of ``clk_hi``, ``clk_lo`` and ``fab_clk`` drives one SLVT
+In run 35 each of ``clk_hi``, ``clk_lo`` and ``fab_clk`` drives one SLVT
 buffer at its pin, and ``scan_clk`` drives an SLVT input buffer. Behind them
 the clock switch gates each of ``clk_hi`` and ``clk_lo`` with a clock gate
 cell and joins the two gated legs in a clock mux whose select moves only while
@@ -290,7 +297,7 @@ domain in both functional modes: insertion 350 ps and skew 80 ps. The plan
 splits the insertion as 85 ps before the root and 265 ps in the tree
 (*Issoudun-HSB plan*, Clock trees).
 
-Our clock report (``scripts/clock_report.tcl``) gives for run 23's final
+Our clock report (``scripts/clock_report.tcl``) gives for run 35's final
 database with its extracted parasitics:
 
 .. list-table::
@@ -304,61 +311,77 @@ database with its extracted parasitics:
      - skew (ps)
    * - core, ``fast``
      - slow
-     - 81.0
-     - 196.4 to 244.1
-     - 325.1
-     - 47.7
+     - 80.4
+     - 190.2 to 262.3
+     - 342.8
+     - 72.1
    * - core, ``powersave``
      - slow
-     - 82.7
-     - 196.4 to 244.1
-     - 326.8
-     - 47.7
+     - 81.8
+     - 190.2 to 262.3
+     - 344.1
+     - 72.1
    * - core, ``fast``
      - fast
      - 49.6
-     - 136.8 to 178.8
-     - 228.4
-     - 42.0
+     - 130.9 to 193.1
+     - 242.7
+     - 62.2
    * - core, ``powersave``
      - fast
-     - 50.0
-     - 136.8 to 178.8
-     - 228.8
-     - 42.0
+     - 49.6
+     - 130.9 to 193.1
+     - 242.8
+     - 62.2
    * - fabric, both modes
      - slow
-     - 41.1
-     - 92.4 to 106.0
-     - 147.1
-     - 13.5
+     - 41.5
+     - 93.2 to 111.9
+     - 153.4
+     - 18.7
    * - fabric, both modes
      - fast
-     - 25.3
-     - 62.0 to 75.4
-     - 100.6
-     - 13.3
+     - 25.5
+     - 62.8 to 80.2
+     - 105.7
+     - 17.3
 
 Both domains meet the limits at both corners in both functional modes. At
 the slow corner the latest core registers sit in the output queue. Clock
 gates are cloned at 8 registers, and a core leaf drives at most 14
-registers. The tree trim then downsized the leaves and first-level branches
-whose sinks are early, and left the trunk as it was. In run 23's final
-database the core tree has a BUFx12f root, 123 first-level branches (107
-BUFx12f, 2 BUFx16f and 14 BUFx24) and 316 leaves (309 BUFx8, 3 BUFx10 and 4
-BUFx16f). The fabric tree has a BUFx24 root, 5 BUFx24 branches and 35
-BUFx12 leaves. In run 23 sign-off's clock slew at the typical corner is
-46.69 ps against the limit of 60 ps, with no clock pin over. Release 1.0
-(run 17), with BUFx16f leaves throughout, read 343.4 ps insertion and
-67.8 ps skew at the slow corner and 51.39 ps clock slew.
+registers, with up to three spare flops beside them. The tree trim then
+downsized the leaves and first-level branches whose sinks are early, and
+left the trunk as it was. In run 35's final database the core tree has a
+BUFx12f root, 123 first-level branches (110 BUFx12f, 2 BUFx16f and 11
+BUFx24) and 316 leaves (309 BUFx8, 2 BUFx10, 1 BUFx12f and 4 BUFx16f). The
+fabric tree has a BUFx24 root, 5 BUFx24 branches and 35 BUFx12 leaves. In
+run 35 sign-off's clock slew at the typical corner is 50.21 ps against the
+limit of 60 ps, with none of the 11,399 register clock pins over. Release
+1.1 (run 23) read 325.1 and 326.8 ps insertion and 47.7 ps skew at the
+slow corner and 46.69 ps clock slew. Release 1.0 (run 17), with BUFx16f
+leaves throughout, read 343.4 ps insertion and 67.8 ps skew at the slow
+corner and 51.39 ps clock slew.
 
 Each SRAM clock pin is fed by its own clock gate, an ICGx8DC at the pin,
 where release 1.0 had a BUFx16f leaf. There is one gate per data bank and
 per tag array way, and one on each side of each FIFO, 16 in all. The fill
 FIFO's write side and the writeback FIFO's read side are on the fabric
-tree, and the other 14 gates on the core tree. In run 23 the 14 core SRAM
-pins arrive between 282.5 and 313.2 ps and the two fabric ones at 145.0 and
-146.9 ps (``fast``, slow corner), inside their trees' register windows.
+tree, and the other 14 gates on the core tree. In run 35 the 14 core SRAM
+pins arrive between 276.8 and 310.4 ps and the two fabric ones at 145.2 and
+147.4 ps (``fast``, slow corner), inside their trees' register windows
+(270.7 to 342.8 ps and 134.7 to 153.4 ps).
+
+The plan asks for every SRAM clock pin inside release 1.0's tree window at
+both corners on the tree database, and in run 35 all 16 are inside there.
+On the final database with extracted parasitics the four tag array ways
+are not: they arrive up to 1.0 ps early of the window at the slow corner
+(276.8 ps against 277.8 ps in ``fast``) and up to 2.9 ps early at the
+fast corner (183.8 ps against 186.7 ps). The data banks and FIFOs are
+inside the window there. In release 1.1 (run 23) the 14 core SRAM pins
+arrived between 282.5 and 313.2 ps in ``fast`` at the slow corner, inside
+the window. Sign-off's setup and hold pass on the paths through the tag
+ways, as estimates on the macros' typical-only timing views.
+
 What the chip integrator needs to know about these gates:
 
 * Each gate opens for the accesses of its macro, decoded in its own domain,
@@ -370,7 +393,7 @@ What the chip integrator needs to know about these gates:
 The clock report covers the functional modes only. For the port budgets,
 sign-off measures the mean clock arrival at the port registers of each
 clock and the largest distance of a port register from that mean (port
-skew). In run 23:
+skew). In run 35:
 
 .. list-table::
    :header-rows: 1
@@ -383,41 +406,42 @@ skew). In run 23:
      - port skew, worst corner (limit, ps)
    * - ``core_clk`` from ``clk_hi``
      - ``fast``
-     - 274.2
-     - 217.9
-     - 188.1
-     - 27.1 (47.1)
+     - 272.0
+     - 216.2
+     - 186.8
+     - 40.9 (47.1)
    * - ``core_clk`` from ``clk_lo``
      - ``powersave``
-     - 275.9
-     - 218.8
-     - 188.5
-     - 27.1 (67.8)
+     - 273.4
+     - 216.9
+     - 187.0
+     - 40.9 (67.8)
    * - ``fab_clk``
      - ``fast``, ``powersave``
-     - 131.8
-     - 103.9
-     - 89.2
-     - 7.7 (62.5)
+     - 134.8
+     - 106.7
+     - 91.8
+     - 10.0 (62.5)
    * - ``scan_clk``
      - ``shift``
-     - 234.8
-     - 187.5
-     - 162.5
-     - 107.2 (500)
+     - 235.0
+     - 187.3
+     - 162.2
+     - 105.3 (500)
 
-Sign-off also records a figure ``clock_skew_ns``, 141.9 ps in run 23, for
+Sign-off also records a figure ``clock_skew_ns``, 158.3 ps in run 35, for
 which the specification sets no limit. It equals the spread of the
 ``scan_clk`` arrivals in ``shift`` at the slow corner over both trees at
 once, which we read from the clock arrivals in that sign-off run's own
-timing table (the 11,144 register clock pins that ``scan_clk`` reaches, of
-its 11,155): from 127.4 ps at the earliest fabric register to 269.3 ps at
-the latest core register. Taken apart, the 687 fabric registers spread
-12.2 ps (127.4 to 139.6 ps) and the 10,457 core registers 44.8 ps (224.5 to
-269.3 ps). In ``shift`` the core tree carries ``scan_clk`` through the
-switch's test mux, the fabric tree through its own, and the two are not
-balanced against each other. Sign-off's hold in ``shift`` is +3.4 ps at the
-fast corner and +19.8 ps at the slow one (run 23).
+timing table (the 11,384 register clock pins that ``scan_clk`` reaches, of
+its 11,399 with the spare flops): from 129.7 ps at the earliest fabric
+register to 288.0 ps at the latest core register. Taken apart, the 717
+fabric registers spread 17.1 ps (129.7 to 146.9 ps) and the 10,667 core
+registers 67.2 ps (220.8 to 288.0 ps). In ``shift`` the core tree carries
+``scan_clk`` through the switch's test mux, the fabric tree through its
+own, and the two are not balanced against each other. Sign-off's hold in
+``shift`` is +3.2 ps at the fast corner and +19.3 ps at the slow one
+(run 35).
 
 What the chip has to balance:
 
@@ -428,7 +452,7 @@ What the chip has to balance:
   block's mean arrival. Any remaining offset comes out of the neighbour's
   share of the cycle.
 * This holds for both sources and at every corner, since the core's mean
-  arrival falls by about 87 ps from the slow corner to the fast one. The
+  arrival falls by about 86 ps from the slow corner to the fast one. The
   two legs of the switch differ by less than 2 ps.
 * ``fab_clk`` is balanced in the same way against the AXI4 and AHB-Lite
   partners, with the fabric's mean arrival.
@@ -438,7 +462,7 @@ What the chip has to balance:
 * For the chip's tree, each clock pin of ``hsb`` stands for a sink whose
   latency is the block's mean arrival at its port registers. The insertion
   delay of our clock report bounds the latest register inside the block.
-* These figures are run 23's, the database that sign-off passes. A later
+* These figures are run 35's, the database that sign-off passes. A later
   run that changes the tree changes them, and the chip's balance has to be
   taken again from it.
 
@@ -455,12 +479,14 @@ port            domain   synchronizer               its clock                rel
 =============== ======== ========================== ======================== ===============================
 
 Both resets are active low and are asserted asynchronously at their
-synchronizer. These six flops are the only asynchronously reset flops of the
-block, and they are not on the scan chains. All other registers take the
-synchronized reset synchronously. In the constraints each reset port is
-bounded to 500 ps to its synchronizer, with no hold check. At power-up both
-resets must be asserted together for at least 20 ns with all clocks
-running, and both clock sources must run whenever a reset is applied.
+synchronizer. These six flops are the only asynchronously reset flops in
+use, and they are not on the scan chains. The 72 spare flops with an
+asynchronous reset have their reset and set tied inactive. All other
+registers take the synchronized reset synchronously. In the constraints
+each reset port is bounded to 500 ps to its synchronizer, with no hold
+check. At power-up both resets must be asserted together for at least
+20 ns with all clocks running, and both clock sources must run whenever a
+reset is applied.
 
 The order with the link partners (*Issoudun-HSB interface*, Resets):
 
@@ -607,39 +633,42 @@ captured next to its pin, except the ready inputs of outgoing channels
 ``ahb_hready``. These load their output register directly and have about
 490 ps inside the block in ``fast``. No input reaches an output.
 
-With these budgets and extracted parasitics, run 23's worst setup slack in
-``fast`` is +1.7 ps at the slow corner, inside the block
-(``u_bank_ctrl.s7_bank[2]`` to ``u_bank_ctrl.s5_forward[47]``). In
-``powersave`` it is +22.5 ps (``axi_wready`` to the writeback FIFO's read
-register). The worst hold slack is +3.4 ps at the fast corner in ``shift``
-and +3.7 ps in ``fast`` and ``powersave``.
+With these budgets and extracted parasitics, run 35's worst setup slack in
+``fast`` is +0.7 ps at the slow corner, inside the block
+(``u_bank_ctrl.g_buffer[0].valid[1]`` to ``wd_in[60]`` of data bank 0, an
+estimate on the macro's typical-only timing view). In ``powersave`` it
+is +26.8 ps (``axi_arready`` to ``u_cmd_fifo.rd_data[19]``). The worst
+hold slack is +3.2 ps at the fast corner in all three modes
+(``u_bank_ctrl.s4_llr[156]`` to ``u_bank_ctrl.s5_llr[156]``).
 
 Scan
 ----
 
 The block has 16 scan chains, each from ``scan_in[i]`` to ``scan_out[i]``.
 Core and fabric flops are on separate chains, and no chain crosses trees.
-The lengths below were traced by ``scripts/scan_shift.sh`` in run 23's final
-database, walking each chain from its input, and they agree with the
+The lengths below were traced by ``scripts/scan_shift.sh`` in run 35's
+final database, walking each chain from its input, and they agree with the
 lengths logged when the chains were stitched:
 
-=============== ======= ==================
-chains          tree    registers each
-=============== ======= ==================
-0 to 13         core    697
-14              core    696
-15              fabric  684
-=============== ======= ==================
+======================== ======= ==================
+chains                   tree    registers each
+======================== ======= ==================
+0, 1, 3, 5, 7, 9, 11, 13 core    707
+2, 4, 6, 8, 10, 12, 14   core    706
+15                       fabric  708
+======================== ======= ==================
 
-That is 11,138 scan flops. The chains are stitched by placement and ordered
-again leaf by leaf once the tree is built. The scan flop has only an inverted output, and the data
-inverts at each hop. The reset synchronizers and the flops of the clock
-switch's legs are not scanned.
+That is 11,306 scan flops, 168 of them spares. The chains are stitched by
+placement and ordered again leaf by leaf once the tree is built. The scan
+flop has only an inverted output, and the data inverts at each hop. The
+reset synchronizers, the flops of the clock switch's legs and the spare
+flops kept for such stages (72 with an asynchronous reset and four on the
+source clocks) are not scanned, 93 flops in all.
 
 * ``test_mode`` and ``scan_en`` are 0 in function and 1 in ``shift``. In
   ``shift``, ``scan_clk`` at 100 MHz is the only clock on both trees.
-* The shift simulation moves data through all 16 chains clean in 761 shift
-  cycles on run 23's final database.
+* The shift simulation moves data through all 16 chains clean in 772 shift
+  cycles on run 35's final database.
 
 Spare cells
 -----------
@@ -667,13 +696,11 @@ Hand-off views
 ``build/hsb/views/``, and ``make signoff`` builds them as well. The LEF
 abstract, the six Liberty files and the three SDC files are also committed
 under ``views/`` (``make copy-views``), where sign-off compares them with
-those just built. The committed copies were made from run 23's final
-database and are identical to those its build made. Sign-off on run 23's
-build ran in the checkout of ``816dd42``, whose committed copies were still
-run 22's, and found all ten equal to those built (the LEF and SDC files
-identical, and no entry of the Liberty files differing). Run 24's build
-made all ten byte for byte equal to the committed copies, and its sign-off
-found them equal. The views describe one instance and serve both.
+those just built. The committed copies were made from run 32's final
+database (commit ``d3a0c4f``) and are identical to those its build made.
+Run 35's build of release 1.2 made all ten and the instance digest byte
+for byte equal to the committed copies, and its sign-off found them equal,
+as did run 36's. The views describe one instance and serve both.
 
 .. list-table::
    :header-rows: 1
