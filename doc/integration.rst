@@ -252,13 +252,12 @@ per macro state, so the drop is an estimate:
 
 .. figure:: images/hsb_ir_drop.png
 
-   Static IR drop in run 23 (release 1.1), drawn by ``scripts/ir_map.py``
-   from sign-off's pin voltages, with one labelled panel per rail. The
-   colour scale is in mV with the percent of the 0.7 V supply beside it,
-   and it ends at the 3% limit. Squares mark the feed points on M9 and a
-   circle the worst pin of each rail. Grey marks areas without cell pins
-   (the macros and their channels). The map has not been drawn again for
-   release 1.2, whose worst pins are the same two leaves.
+   Static IR drop in run 35 (release 1.2), drawn by ``scripts/ir_map.py``
+   from the pin voltages of that build's ``--release`` sign-off run, with
+   one labelled panel per rail. The colour scale is in mV with the percent
+   of the 0.7 V supply beside it, and it ends at the 3% limit. Squares mark
+   the feed points on M9 and a circle the worst pin of each rail. Grey
+   marks areas without cell pins (the macros and their channels).
 
 The block's drop is counted from the bump sites as ideal sources. The drop
 in the chip's bumps, package and any chip grid up to these sites adds to it,
