@@ -97,6 +97,10 @@ figure = "bench_hit_llrs_per_cycle"
 min = 32
 
 [[goal]]
+figure = "bench_fill_hit_llrs_per_cycle"  # sequential hits while prefetch fills into other sets run
+min = 32
+
+[[goal]]
 figure = "bench_hit_latency_cycles"
 max = 7
 
