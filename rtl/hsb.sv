@@ -162,6 +162,7 @@ module hsb
   logic [PROCESS_BITS-1:0]      prefetch_process;
   logic                         prefetch_done;
   logic                         release_pending;
+  logic                         release_taken;
   logic                         release_busy;
   logic                         release_done;
   logic                         walk_ready;
@@ -194,6 +195,8 @@ module hsb
   logic [ENTRY_BITS-1:0]        tag_wdata;
   logic [WAYS*ENTRY_BITS-1:0]   tag_rdata;
   logic                         engine_tag_valid;
+  logic                         engine_tag_urgent;
+  logic                         engine_tag_grant;
   logic                         engine_tag_write;
   logic [SET_BITS-1:0]          engine_tag_set;
   logic [WAYS-1:0]              engine_tag_mask;
@@ -489,6 +492,7 @@ module hsb
     .prefetch_process (prefetch_process),
     .prefetch_done    (prefetch_done),
     .release_pending  (release_pending),
+    .release_taken    (release_taken),
     .front_empty      (front_empty),
     .walk_ready       (walk_ready),
     .walk_start       (walk_start),
@@ -515,6 +519,7 @@ module hsb
     .core_init_done   (core_init_done),
     .hold_ports       (hold_ports),
     .release_pending  (release_pending),
+    .release_taken    (release_taken),
     .room             (room),
     .beat_process     (beat_process),
     .beat_base        (beat_base),
@@ -563,6 +568,8 @@ module hsb
     .tag_wdata        (tag_wdata),
     .tag_rdata        (tag_rdata),
     .engine_tag_valid (engine_tag_valid),
+    .engine_tag_urgent (engine_tag_urgent),
+    .engine_tag_grant (engine_tag_grant),
     .engine_tag_write (engine_tag_write),
     .engine_tag_set   (engine_tag_set),
     .engine_tag_mask  (engine_tag_mask),
@@ -630,6 +637,8 @@ module hsb
     .mshr_valid       (mshr_valid),
     .mshr_line        (mshr_line),
     .engine_tag_valid (engine_tag_valid),
+    .engine_tag_urgent (engine_tag_urgent),
+    .engine_tag_grant (engine_tag_grant),
     .engine_tag_write (engine_tag_write),
     .engine_tag_set   (engine_tag_set),
     .engine_tag_mask  (engine_tag_mask),

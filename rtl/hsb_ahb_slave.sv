@@ -173,9 +173,6 @@ module hsb_ahb_slave
       core_pending_q <= 1'b0;
       error_second_q <= 1'b0;
       f_req <= 1'b0;
-      f_write <= 1'b0;
-      f_addr <= 12'd0;
-      f_wdata <= 32'd0;
     end else begin
       write_pending_q <= 1'b0;
       error_second_q <= 1'b0;
@@ -185,7 +182,6 @@ module hsb_ahb_slave
         ahb_hresp <= 1'b1;
       end else if (core_pending_q) begin
         f_req <= 1'b1;
-        f_wdata <= ahb_hwdata;
       end else if (f_req) begin
         if (f_done) begin
           f_req <= 1'b0;
@@ -203,8 +199,6 @@ module hsb_ahb_slave
           ahb_hreadyout <= 1'b0;
           ahb_hresp <= 1'b0;
           core_pending_q <= 1'b1;
-          f_write <= ahb_hwrite;
-          f_addr <= ahb_haddr;
         end else begin
           ahb_hreadyout <= 1'b1;
           ahb_hresp <= 1'b0;
@@ -215,6 +209,21 @@ module hsb_ahb_slave
       end else begin
         ahb_hreadyout <= 1'b1;
         ahb_hresp <= 1'b0;
+      end
+    end
+  end
+
+  // CORE ACCESS WORDS
+  // The core loads these on its synchronized request, which can still be up for a few core
+  // cycles after a fabric reset has cleared f_req. They keep no reset, so an access cut by a
+  // fabric reset reaches the core whole or not at all.
+  always_ff @(posedge clk) begin
+    if (rst_n && !error_second_q) begin
+      if (core_pending_q) begin
+        f_wdata <= ahb_hwdata;
+      end else if (!f_req && transfer && !refused && core_space) begin
+        f_write <= ahb_hwrite;
+        f_addr <= ahb_haddr;
       end
     end
   end

@@ -18,6 +18,7 @@ module hsb_front
   input  logic                            core_init_done,
   input  logic                            hold_ports,
   input  logic                            release_pending,
+  input  logic                            release_taken,   // a RELEASE is taken at this edge
   input  logic [3:0]                      room,
 
   // process table
@@ -83,6 +84,7 @@ module hsb_front
   logic [3:0]               in_flight;
   logic                     credit_ok;
   logic                     ready_next;
+  logic                     ready_q;
 
   // INPUT REGISTER
   always_ff @(posedge clk) begin
@@ -182,16 +184,21 @@ module hsb_front
   assign held = (s1_valid & !s1_ready) | s2_held;
   assign in_flight = {3'd0, in_valid} + {2'd0, skid_count} + {3'd0, s2_valid} + {3'd0, dm_ready};
   assign credit_ok = room > in_flight;
-  assign ready_next = core_init_done && !hold_ports && !release_pending && !held
-                    && (skid_count_next == 2'd0) && credit_ok;
+  // A beat must not be taken on the edge after a RELEASE, since the walk
+  // would then run behind it.
+  assign ready_next = core_init_done && !hold_ports && !release_pending && !release_taken
+                    && !held && (skid_count_next == 2'd0) && credit_ok;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      dm_ready <= 1'b0;
+      ready_q <= 1'b0;
     end else begin
-      dm_ready <= ready_next;
+      ready_q <= ready_next;
     end
   end
+
+  // The synchronized reset asserts at once, so the port closes when core_rst_n falls.
+  assign dm_ready = ready_q & rst_n;
 
   // DRAIN STATE
   assign front_empty = !in_valid && !skid_any && !s2_valid && !dm_ready;

@@ -18,6 +18,8 @@ module hsb_line_engine
 
   // tag port
   output logic                                      engine_tag_valid,
+  output logic                                      engine_tag_urgent,
+  input  logic                                      engine_tag_grant,
   output logic                                      engine_tag_write,
   output logic [SET_BITS-1:0]                       engine_tag_set,
   output logic [WAYS-1:0]                           engine_tag_mask,
@@ -381,7 +383,7 @@ module hsb_line_engine
   assign block_valid = (step == STEP_DECIDE) || (step == STEP_INVALIDATE);
   assign block_set = request_set;
 
-  assign step_grant = !install_request;
+  assign step_grant = !install_request && engine_tag_grant;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -526,10 +528,12 @@ module hsb_line_engine
   end
 
   // TAG PORT
-  // The release walk owns the port, and otherwise an install goes ahead of
-  // the sequencer, which waits for a free cycle.
+  // The release walk owns the port. Otherwise an install goes ahead of the
+  // sequencer, and both wait while the hit pipeline holds the port.
   assign install_grant = install_request && (step != STEP_WALK_READ) && (step != STEP_WALK_WRITE)
-                       && (step != STEP_INIT);
+                       && (step != STEP_INIT) && engine_tag_grant;
+
+  assign engine_tag_urgent = (step == STEP_INIT) || (step == STEP_WALK_READ) || (step == STEP_WALK_WRITE);
 
   always_comb begin
     engine_tag_valid = 1'b0;

@@ -39,6 +39,7 @@ module hsb_rate_ctrl (
   logic switch_settled;
   logic neighbours_match;
   logic new_request;
+  logic returning;
 
   // INPUT SYNCHRONIZERS
   hsb_sync #(
@@ -54,6 +55,26 @@ module hsb_rate_ctrl (
   assign neighbours_match = (dm_rate_seen == core_rate) & (sch_rate_seen == core_rate) & (dec_rate_seen == core_rate);
   assign new_request = request_seen & ~rate_ack;
 
+  // RATE AND SWITCH REQUEST
+  // A reset returns core_rate to 0 as a change back to clk_hi does, on an edge of clk_lo. If
+  // core_rate has risen and the switch has not yet reached clk_lo, the move to clk_lo is finished
+  // first, also past the end of a short reset.
+  assign returning = !rst_n || (state_q == INIT);
+
+  always_ff @(posedge clk) begin
+    if (returning) begin
+      if (core_rate && !lo_active) begin
+        select_lo <= 1'b1;
+      end else begin
+        core_rate <= 1'b0;
+        select_lo <= 1'b0;
+      end
+    end else if ((state_q == DRAIN) && (drain_wait_q == 2'd3) && core_drained) begin
+      core_rate <= target_seen;
+      select_lo <= target_seen;
+    end
+  end
+
   // SEQUENCE
   // After a reset the switch first returns to clk_hi. A RATE of 1 then starts a change of its own,
   // with no acknowledge, unless a fabric request is already waiting.
@@ -64,15 +85,13 @@ module hsb_rate_ctrl (
       requested_q <= 1'b0;
       hold_ports <= 1'b1;
       hold_out <= 1'b1;
-      select_lo <= 1'b0;
-      core_rate <= 1'b0;
       rate_ack <= 1'b0;
       rate_busy <= 1'b0;
       ports_open <= 1'b0;
     end else begin
       case (state_q)
         INIT: begin
-          if (core_init_done & switch_settled) begin
+          if (core_init_done & switch_settled & ~core_rate) begin
             if (new_request | target_seen) begin
               state_q <= DRAIN;
               drain_wait_q <= 2'd0;
@@ -104,8 +123,6 @@ module hsb_rate_ctrl (
           end else if (core_drained) begin
             state_q <= SWITCH;
             hold_out <= 1'b1;
-            core_rate <= target_seen;
-            select_lo <= target_seen;
           end
         end
 

@@ -34,6 +34,7 @@ module hsb_sched_port
 
   // release walk
   output logic                        release_pending, // holds dm_ready low
+  output logic                        release_taken,   // a RELEASE at this edge
   input  logic                        front_empty,
   input  logic                        walk_ready,
   output logic                        walk_start,
@@ -69,6 +70,7 @@ module hsb_sched_port
   logic                       walk_end;
   logic                       message_done;
   logic                       ready_next;
+  logic                       ready_q;
 
   // MESSAGE REGISTER
   always_ff @(posedge clk) begin
@@ -131,6 +133,7 @@ module hsb_sched_port
   // before the release has reached the line engine, so that an MSHR of the
   // process is already there to be marked.
   assign release_pending = is_release;
+  assign release_taken = sch_valid && sch_ready && (sch_data[31:30] == OP_RELEASE);
   assign walk_start = is_release && !walking && front_empty && walk_ready && !prefetch_valid;
   assign walk_end = walking && walk_done;
   assign release_valid = walk_start;
@@ -158,11 +161,14 @@ module hsb_sched_port
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      sch_ready <= 1'b0;
+      ready_q <= 1'b0;
     end else begin
-      sch_ready <= ready_next;
+      ready_q <= ready_next;
     end
   end
+
+  // The synchronized reset asserts at once, so the port closes when core_rst_n falls.
+  assign sch_ready = ready_q & rst_n;
 
   // EVENTS
   always_ff @(posedge clk) begin

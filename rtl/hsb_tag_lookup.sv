@@ -28,6 +28,8 @@ module hsb_tag_lookup
 
   // line engine
   input  logic                                    engine_tag_valid,
+  input  logic                                    engine_tag_urgent,  // initialisation or release walk
+  output logic                                    engine_tag_grant,
   input  logic                                    engine_tag_write,
   input  logic [SET_BITS-1:0]                     engine_tag_set,
   input  logic [WAYS-1:0]                         engine_tag_mask,
@@ -108,6 +110,11 @@ module hsb_tag_lookup
   logic                             s1_reuse;
   logic                             replay_read;
   logic                             s1_read;
+  logic                             s1_want;
+  logic                             replay_want;
+  logic                             engine_waited;   // refused in the last cycle
+  logic                             engine_first;
+  logic                             saved_threat;
 
   assign s2_set = s2_line[SET_BITS-1:0];
   assign s2_tag = s2_line[LINE_BITS-1:SET_BITS];
@@ -126,7 +133,7 @@ module hsb_tag_lookup
 
   // A tag write or a victim choice in the beat's set makes its tag data
   // stale, so the beat reads the set again.
-  assign engine_writes = engine_tag_valid & engine_tag_write;
+  assign engine_writes = engine_tag_grant & engine_tag_write;
   assign s2_blocked = (engine_writes && (engine_tag_set == s2_set))
                     || (block_valid && (block_set == s2_set));
   assign s2_lookup_ok = !s2_blocked && (s2_fresh || (s2_saved && saved_valid));
@@ -192,28 +199,48 @@ module hsb_tag_lookup
   end
 
   // TAG PORT
-  // The line engine owns the port when it asks. A beat at S2 without tag
-  // data reads its set again ahead of S1, and S1 reads only for a new line.
+  // A beat at S2 without tag data reads its set again, and S1 reads only for
+  // a new line. Both go ahead of the line engine, so that hits keep one beat
+  // per cycle while fills run. The engine goes first in the cycle after it
+  // was refused, and always during the initialisation and the release walk.
   assign reuse_s2 = s2_valid && !s2_nocache && !s2_old_base && (s2_key == s1_key);
-  assign reuse_saved = saved_valid && !saved_discard && (saved_key == s1_key)
+
+  // An engine write that may be granted in this cycle ends the saved lookup.
+  assign saved_threat = base_changed
+                      || (engine_tag_valid && engine_tag_write && (engine_tag_set == saved_set))
+                      || (block_valid && (block_set == saved_set));
+  assign reuse_saved = saved_valid && !saved_threat && (saved_key == s1_key)
                      && (!s2_valid || s2_nocache);
   assign s1_reuse = !s1_nocache && !s1_old_base && !base_changed && (reuse_s2 || reuse_saved);
 
-  assign replay_read = s2_valid && !s2_nocache && !s2_fresh && !(s2_saved && saved_valid)
-                     && !engine_tag_valid && !(block_valid && (block_set == s2_set));
+  assign engine_first = engine_tag_valid && (engine_tag_urgent || engine_waited);
+
+  assign replay_want = s2_valid && !s2_nocache && !s2_fresh && !(s2_saved && saved_valid)
+                     && !(block_valid && (block_set == s2_set));
+  assign replay_read = replay_want && !engine_first;
 
   // S1 reads while the S2 beat is expected to leave. A wasted read costs
   // nothing, because a stalled beat with a valid compare keeps its result
   // in the saved lookup.
-  assign s1_read = s1_valid && !s1_nocache && !s1_reuse && !engine_tag_valid && !replay_read
-                 && !(s2_valid && s2_waiting);
+  assign s1_want = s1_valid && !s1_nocache && !s1_reuse && !(s2_valid && s2_waiting);
+  assign s1_read = s1_want && !engine_first && !replay_want;
+
+  assign engine_tag_grant = engine_tag_valid && (engine_first || (!replay_want && !s1_want));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      engine_waited <= 1'b0;
+    end else begin
+      engine_waited <= engine_tag_valid && !engine_tag_grant;
+    end
+  end
 
   assign s1_ready = s1_valid && s2_open && (s1_nocache || s1_reuse || s1_read);
 
-  assign tag_read = (engine_tag_valid && !engine_tag_write) || replay_read || s1_read;
+  assign tag_read = (engine_tag_grant && !engine_tag_write) || replay_read || s1_read;
   assign tag_write = engine_writes ? engine_tag_mask : '0;
   // The S1 set arrives last, so it takes the final select.
-  assign tag_addr = (engine_tag_valid || replay_read) ? (engine_tag_valid ? engine_tag_set : s2_set)
+  assign tag_addr = (engine_tag_grant || replay_read) ? (engine_tag_grant ? engine_tag_set : s2_set)
                   : s1_line[SET_BITS-1:0];
   assign tag_wdata = engine_tag_data;
 
