@@ -496,13 +496,24 @@ The order with the link partners (*Issoudun-HSB interface*, Resets):
   the following edge. An AHB-Lite transfer started before the reset is lost.
 * ``core_rst_n`` may be asserted alone. While the core is in reset or
   initialising, ``dm_ready`` and ``sch_ready`` are low and ``dec_valid`` is
-  low. The reset returns ``core_rate`` to 0 and ``core_clk`` to ``clk_hi``.
-  The ports open once ``core_ready`` is set and the dematcher, decoder and
-  scheduler report the block's rate. The neighbours must therefore follow
-  ``core_rate`` through a core reset as through a rate change.
+  low. The reset returns ``core_rate`` to 0 and ``core_clk`` to ``clk_hi``
+  as a change back to ``clk_hi`` does, so a 1 leaves on a rising edge of
+  ``clk_lo``. This holds also when the reset comes before the switch has
+  moved ``core_clk`` to ``clk_lo``, because the switch first completes that
+  move (*Issoudun-HSB interface*, Resets). The ports open once
+  ``core_ready`` is set and the dematcher, decoder and scheduler report the
+  block's rate. The neighbours must therefore follow ``core_rate`` through a
+  core reset as through a rate change, each taking its fall on its own
+  clock.
 * A fabric reset alone loses the line transfers in flight. The block
   invalidates those lines, sets ``fabric_lost`` and fills again every line
   that a beat waits for. Beats that hit go on throughout.
+* A core register access crosses from ``fab_clk`` to ``core_clk`` as a
+  request level with its write flag, address and data beside it. The fabric
+  reset does not clear these words, which stay unchanged until the next
+  access, so a core register write that a fabric reset cuts is carried out
+  whole or not at all. No other register is written, and the data is never
+  written in part.
 
 Rate handshake
 --------------

@@ -170,12 +170,21 @@ Throughput and latency
 
 With ``dec_ready`` held high, a beat that hits in the cache reaches
 ``dec_valid`` 5 core cycles after the edge that accepted it, so the decoder
-takes it on the sixth edge (the decoder allows 7). Hits sustain one beat, 32
-LLRs, per core cycle, counted from the first to the last beat that leaves in
-a window with ``dm_valid`` and ``dec_ready`` held high. A beat that
-misses waits for its line, and the beats behind it wait with it. When
-``dec_ready`` is low, the block holds at most 8 beats for the decoder and then
-lowers ``dm_ready``.
+takes it on the sixth edge (the decoder allows 7). The rate of hits is
+counted from the first to the last beat that leaves in a window with
+``dm_valid`` and ``dec_ready`` held high.
+
+* Hits at sequential offsets sustain one beat, 32 LLRs, per core cycle. This
+  also holds while fills into other sets run, because a beat that starts a
+  new line reads the tags ahead of the line engine.
+* Each hit reads and writes the data bank of its own word (``offset[2:0]``),
+  and the banks are single-ported. Hits to different words that all use one
+  bank sustain one beat in two cycles, and offsets spread over the banks at
+  random lose a few cycles.
+
+A beat that misses waits for its line, and the beats behind it wait with it.
+When ``dec_ready`` is low, the block holds at most 8 beats for the decoder and
+then lowers ``dm_ready``.
 
 Scheduler messages
 ------------------
@@ -192,15 +201,28 @@ RELEASE   2    process inactive, every cached line of the process invalidated wi
 ========= ==== ================================================================
 
 A message for a process at or above ``NUM_PROCESSES`` is dropped and sets
-``illegal_process``. RELEASE holds ``sch_ready`` and ``dm_ready`` low while the
-block walks the 64 sets, and sets ``release_done`` at the end. Lines of the
-process that are being filled when the walk passes are invalidated when their
-fill completes. Software must wait for ``release_done`` before it writes a new
-``BASE`` for that process, and the scheduler must send RELEASE before the first
-beat of the process's next initial transmission.
+``illegal_process``. The port takes at most one message every two core
+cycles. A PREFETCH that finds all four fill slots in use waits for one, and
+the messages behind it wait at the port.
+
+RELEASE holds ``sch_ready`` and ``dm_ready`` low while the block walks the 64
+sets, and sets ``release_done`` at the end. ``dm_ready`` is already low at
+the edge after the one that takes RELEASE, so no beat is taken between a
+RELEASE and its walk. The walk starts once the beats and messages taken
+before RELEASE have left the front end and the line engine is idle. The walk
+itself takes about 130 core cycles, and a miss or writeback under way adds
+its memory time to them, with both ports closed. Lines of the process that
+are being filled when the walk passes are invalidated when their fill
+completes. Software must wait for ``release_done`` before it writes a new
+``BASE`` for that process, and the scheduler must send RELEASE before the
+first beat of the process's next initial transmission.
 
 Victims
 -------
+
+A line belongs to the process whose miss or PREFETCH filled it. That
+process's deadline and active bit choose victims, and its RELEASE invalidates
+the line, also for another process with the same BASE.
 
 A miss in a set with no invalid way evicts, in this order of preference, a way
 of an inactive process (dropped without writeback), then the way whose process
@@ -226,7 +248,8 @@ address, any other size, a write to a read-only register, or a core register
 access while the core is in reset or initialising, gets an ERROR response and
 changes nothing. Fabric registers answer with no wait state. Core registers are
 reached through a clock crossing and insert wait states (typically 8 to 12
-``fab_clk`` cycles).
+``fab_clk`` cycles). Bits that the tables do not name read as 0 and ignore
+writes.
 
 Fabric registers
 
@@ -269,7 +292,7 @@ Fabric registers
      -
      - ``NUM_PROCESSES``
 
-``irq`` is the OR of ``EVENTS & IRQ_EN``, registered.
+``irq`` is the OR of ``EVENTS & IRQ_EN``, registered. Power-up sets no event.
 
 Core registers
 
@@ -308,11 +331,15 @@ back as ``4 * (s >> 2)``.
 Rate change
 -----------
 
-Writing RATE starts a rate change, also when the value is unchanged. A write
-to RATE while ``rate_busy`` is set gets an ERROR response. The block then:
+Writing RATE starts a rate change, also when the value is unchanged.
+``rate_busy`` is set from the data phase of the RATE write, and a write to
+RATE while it is set gets an ERROR response, also a write whose address phase
+meets that data phase. The block then:
 
-1. holds ``dm_ready`` and ``sch_ready`` low, finishes every accepted beat and
-   message, and waits until the decoder has taken every beat;
+1. holds ``dm_ready`` and ``sch_ready`` low, from at most one ``fab_clk``
+   cycle and five cycles of the old clock after the end of the RATE write's
+   data phase, finishes every accepted beat and message, and waits until the
+   decoder has taken every beat;
 2. drives ``core_rate`` to the target, and moves ``core_clk`` to the target
    source without a pulse shorter than half a ``clk_hi`` period;
 3. waits until ``dm_rate``, ``dec_rate`` and ``sch_rate`` all equal the
@@ -335,20 +362,34 @@ transfer while the logic behind it is in reset or initialising.
 
 Core reset alone
 
-* ``dm_ready`` and ``sch_ready`` go low, ``dec_valid`` goes low, and every beat
-  and message in the block is lost. The process table (deadlines, active bits)
-  and the tables of EXPAND and COMPAND return to their reset values, BASE to 0.
-* ``core_clk`` returns to ``clk_hi`` through a full disable-then-enable
-  sequence.
+* ``dm_ready`` and ``sch_ready`` fall when ``core_rst_n`` falls, because they
+  are gated by the core's reset synchronizer, which asserts at once. No
+  transfer is taken on any edge after the fall. ``dec_valid`` goes low, and
+  every beat and message in the block is lost. The process table (deadlines,
+  active bits) and the tables of EXPAND and COMPAND return to their reset
+  values, BASE to 0.
+* ``core_rate`` returns to 0 as in a change back to ``clk_hi``, so a 1
+  leaves on a rising edge of ``clk_lo``, the source it names. ``core_clk``
+  returns to ``clk_hi`` through a full disable-then-enable sequence. If the
+  reset comes after ``core_rate`` has risen but before the switch has moved
+  ``core_clk`` to ``clk_lo``, the switch first completes the move to
+  ``clk_lo``, ``core_rate`` then falls on a ``clk_lo`` edge, and the switch
+  returns to ``clk_hi``. A short reset does not cut this sequence, and the
+  ports stay closed until it has ended and the initialisation is done. Every
+  neighbour therefore takes the fall of ``core_rate`` on its own clock.
 * After release the block invalidates every line (64 cycles) and completes a
   flush with the fabric side: AXI bursts already issued are finished (remaining
   W beats with WSTRB 0, R beats discarded), and no new burst starts. A line
   request that the core made up to the edge at which its reset arrived may
   still be issued on AXI before the fabric side sees the flush, and its data
-  is discarded. Cached soft values are lost.
+  is discarded. A response that is not OKAY sets ``axi_error``, also when a
+  flush discards its data. Cached soft values are lost.
 * If RATE holds 1, the block then changes to ``clk_lo`` as for a write.
 * Then ``core_ready`` rises and the ports open once the neighbours report the
   block's rate.
+* A RATE write whose change had not ended, and the change to ``clk_lo`` when
+  RATE holds 1, set ``rate_done`` when they end. With RATE 0 and no change
+  open, none is set. A core reset alone raises no ``fabric_lost``.
 
 Fabric reset alone
 
@@ -360,6 +401,14 @@ Fabric reset alone
   transfer started earlier would be lost.
 * The fabric registers return to their reset values. RATE reads 0, but no rate
   change starts, so ``rate_current`` may differ from RATE until it is written.
+  A change that the core has begun runs to its end, to ``clk_hi`` if the
+  cleared RATE reaches the core before it drives ``core_rate``. Until it
+  ends, STATUS shows ``rate_busy`` and a RATE write gets an ERROR response.
+  ``rate_done`` is set when it ends after the reset.
+* The write flag, address and data of a core register access are not cleared
+  by the fabric reset and stay unchanged until the next access. A core
+  register write that the reset cuts is therefore carried out whole or not at
+  all. No other register is written, and the data is never written in part.
 * The lines being filled or written back are lost. The core side invalidates
   them, raises ``fabric_lost``, completes a flush and reissues the fill for
   every beat that waits on one. Beats that hit go on throughout.
@@ -371,8 +420,9 @@ STATUS has shown ``core_ready`` and ``fabric_ready`` for at least 4
 cycles:
 
 1. The core raises the first while the reset is on, when it sees the fabric
-   side stop. It is set in EVENTS from the second ``fab_clk`` cycle after the
-   reset ends.
+   side stop. It is set in EVENTS on the second ``fab_clk`` edge after the
+   one that ends the reset, so a read whose address phase is on that edge
+   returns it.
 2. The flush that the core then asks for reaches the fabric side before its
    reset ends. The fabric side cannot tell it from a flush asked before the
    reset, so it completes it but stays stopped. The core raises the second
@@ -401,7 +451,8 @@ depends on the time from the ``core_clk`` edge that raised it to the fall of
      - EVENTS
    * - during the reset, or less than 2 ``fab_clk`` cycles (2.5 ns) before
        ``fab_rst_n`` falls
-     - set once, from the second ``fab_clk`` cycle after the reset ends
+     - set once, from the second ``fab_clk`` edge after the one that ends
+       the reset
    * - 2 to 7 ``fab_clk`` cycles before
      - set before the reset and cleared by it, set once after the reset, or
        lost
@@ -409,12 +460,12 @@ depends on the time from the ``core_clk`` edge that raised it to the fall of
      - set before the reset, cleared by it and not set again
 
 The edge that raises ``release_done`` is the one at which ``sch_ready`` rises
-at the end of the walk, unless a rate change holds the scheduler port. In the
-middle row an event is lost when the fabric side takes it on the last
-``fab_clk`` edge before the reset, so that it would have been set in EVENTS on
-the edge at which the reset clears the register. Software that waits for
-``release_done`` across a fabric reset reads ``release_busy`` in STATUS once
-``fabric_ready`` is set.
+at the end of the walk, unless a rate change holds the scheduler port, in
+which case it is the edge at which the walk ends. In the middle row an event
+is lost when the fabric side takes it on the last ``fab_clk`` edge before the
+reset, so that it would have been set in EVENTS on the edge at which the
+reset clears the register. Software that waits for ``release_done`` across a
+fabric reset reads ``release_busy`` in STATUS once ``fabric_ready`` is set.
 
 Where requests meet
 -------------------
@@ -425,13 +476,13 @@ Where requests meet
    * - case
      - outcome
    * - two beats to one word, back to back
-     - the second combines with the first's sum; it may cost one idle cycle
+     - the second combines with the first's sum. In a stream of beats the pair costs two idle cycles
    * - PREFETCH and a miss on one line
      - one fill; the order of allocation is free
    * - PREFETCH of a cached line
      - no action
    * - RELEASE while beats of the process are in flight
-     - beats accepted before RELEASE are combined and sent; the order between the ports is free
+     - beats accepted before RELEASE are combined and sent; the order between the ports is free. Beats accepted after RELEASE follow it
    * - PREFETCH, then RELEASE of its process before the line is read
      - the line is still read, before, during or after the walk, and is invalid when its fill lands, so the next beat to the line reads it again
    * - BASE write while beats of the process are in flight

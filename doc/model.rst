@@ -106,8 +106,8 @@ Left out:
 * Two banks and one set instead of eight and 64.
 * Base lookup, illegal processes, initial beats and RELEASE, whose walk starts
   only with the pipeline empty.
-* The one-cycle bubble that the interface allows between two beats of one word
-  is not taken. S5 forwards from S6 instead.
+* The idle cycles that the interface states for two beats of one word back to
+  back are not taken. S5 forwards from S6 instead.
 
 Results
 -------

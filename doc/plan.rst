@@ -116,6 +116,12 @@ because admission counts credits.
   A tag write to a set replays from S1 every beat of that set at S1 or S2. The
   saved lookup is dropped whenever a way of its set is chosen as a victim or a
   tag of that set is written, so a beat after a pause reads the tags again.
+* A beat that starts a new line takes the tag port ahead of the line engine's
+  lookup reads, invalidations and installs. Only the release walk and the
+  initialisation go ahead of beats. The line engine takes the port in the
+  next cycle in which no beat needs it, and an engine access refused once
+  goes first in the next cycle, so it waits at most one cycle. Sequential
+  hits therefore keep one beat a cycle while fills into other sets run.
 
 Misses and victims
 ------------------
@@ -151,7 +157,10 @@ RELEASE clears active and walks the 64 sets. It reads the four ways of a set
 in one cycle and writes back invalid the ways that the process owns, so a
 later owner of the same memory never hits a stale line. A fill of the process
 that is in flight during the walk installs its line invalid. The walk holds
-both input ports and takes about 130 cycles. Software must see
+both input ports and takes about 130 cycles, two for each set. It starts once
+the beats and messages taken before RELEASE have left the front end and the
+line engine is idle, so a miss or writeback under way adds its memory time
+to the walk's 130 cycles, with both ports closed. Software must see
 ``release_done`` before it gives the buffer to another process.
 
 Clocks

@@ -45,6 +45,15 @@ change. After a core reset the switch returns to ``clk_hi``, and if RATE
 holds 1 the controller changes to ``clk_lo`` as for a write before the ports
 open.
 
+A core reset returns ``core_rate`` to 0 as a change back to ``clk_hi`` does,
+so a 1 leaves on a rising edge of ``clk_lo``, the source it names. A reset
+that comes after ``core_rate`` has risen but before the switch has moved
+``core_clk`` to ``clk_lo`` does not stop the move. The switch first completes
+it, ``core_rate`` then falls on a ``clk_lo`` edge, and the switch returns to
+``clk_hi``. A short reset does not cut this sequence, and the ports stay
+closed until it has ended and the initialisation is done. Every neighbour
+therefore takes the fall of ``core_rate`` on its own clock.
+
 Software and neighbours
 -----------------------
 
