@@ -183,7 +183,7 @@ reason = "core status levels read by the fabric registers, which hold for many c
 scheme = "qualified"
 from = ["u_ahb_slave.f_addr", "u_ahb_slave.f_wdata", "u_ahb_slave.f_write"]
 to = ["u_cfg_bridge.c_addr", "u_cfg_bridge.c_wdata", "u_cfg_bridge.c_write"]
-reason = "register access words, held while the request is up and loaded on the synchronized request"
+reason = "register access words, held while the request is up and through a fabric reset, which does not clear them, and loaded on the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
