@@ -80,7 +80,9 @@ MSHR. The MSHR takes a demand miss from S2 or a prefetch of any line not
 cached. It picks a victim that the rule of *Issoudun-HSB plan*, section Misses
 and victims, allows (an invalid way first, then any), reads the victim's words
 in free bank cycles, waits any number of cycles for the fill, writes the words
-in free bank cycles and then writes the tag. Fill data is current, which the
+in free bank cycles and then writes the tag, in a cycle in which no beat at
+S1 or S2 reads the tags or in the cycle after it has waited for one, as the
+RTL's tag port does. Fill data is current, which the
 line protocol model checks.
 
 All inputs free at once did not finish in five minutes, so the start state
@@ -118,14 +120,18 @@ Both runs are from ``make model`` with 4 threads.
 model          size                                             states      time    result
 ============== ================================================ =========== ======= ========
 line_protocol  1 set, 2 ways, 3 lines, 2 MSHRs, 2 AXI beats      8,148,324   116 s   no error
-hit_pipeline   1 set, 2 ways, 2 banks, 3 lines, 3 input regimes 6,453,469   127 s   no error
+hit_pipeline   1 set, 2 ways, 2 banks, 3 lines, 3 input regimes 7,250,013   139 s   no error
 ============== ================================================ =========== ======= ========
 
 Each check was seen to fail on a copy of the model with one rule taken out,
 built under ``build/model/bad``. The first and third rows ran through
 ``make model`` in a copy of the tree, which stopped with an error. The states
 are those explored when the error was found, which varies a little from run
-to run with 4 threads. The copies are not kept.
+to run with 4 threads. The copies are not kept. The pipeline rows are from
+the model before beats went ahead of the tag write at the tag port. With that
+priority, a copy without the replay of the S2 beat on a tag write stopped
+with "line filled into a second way" after 3,058 states, and the other
+pipeline rows were not run again.
 
 ========= ================================================= ======================================= ===========
 model     rule taken out                                    error reported                          states

@@ -55,6 +55,8 @@ var
   tag: array[Way] of record valid: boolean; line: Line; end;
   bank: array[Bank] of array[Way] of boolean;
   saved: record valid: boolean; line: Line; look: Look; way: Way; end;
+  s2_waiting: boolean;                  -- S2 missed in the last cycle
+  engine_waited: boolean;               -- tag write refused in the last cycle
 
   mshr: record
     state: MshrState;
@@ -222,13 +224,25 @@ end;
 
 procedure Cycle(take: boolean; line: Line; word: Bank; dec_ready: boolean; event: 0..LINES);
 var
-  tag_write, hold3, move3, free3, move2, free2, reread2, reuse1, move1, free1, move0, free0: boolean;
+  tag_request, replay2, want1, engine_first, waiting: boolean;
+  tag_write, hold3, move3, free3, move2, free2, reread2, reuse2, reuse_saved, reuse1, move1, free1, move0, free0: boolean;
   drain_skid, held: boolean;
   read, drain, direct, push, idle, written: array[Bank] of boolean;
   landed: array[Bank] of Write;
   incoming: Beat;
 begin
-  tag_write := mshr.state = TAG;
+  -- TAG PORT
+  -- A pending tag write stops S1 from reusing the saved lookup, so S1 asks
+  -- for the port instead and the write waits behind it.
+  tag_request := mshr.state = TAG;
+  reuse2 := s1.valid & s2.valid & s2.line = s1.line;
+  reuse_saved := s1.valid & !s2.valid & saved.valid & saved.line = s1.line & !tag_request;
+  reuse1 := reuse2 | reuse_saved;
+  replay2 := s2.valid & s2.look = NONE;
+  want1 := s1.valid & !reuse1 & !s2_waiting;
+  engine_first := tag_request & engine_waited;
+  tag_write := tag_request & (engine_first | (!replay2 & !want1));
+  waiting := s2.valid & s2.look = MISS & !tag_write;
 
   -- STAGE MOVES
   -- a full write buffer of the bank read at S3 holds S0 to S3
@@ -237,9 +251,8 @@ begin
   free3 := !s3.valid | move3;
   move2 := s2.valid & s2.look = HIT & !Busy(s2.way) & free3;
   free2 := !s2.valid | move2;
-  reread2 := s2.valid & s2.look = NONE & !tag_write & !hold3;
-  reuse1 := s1.valid & saved.valid & saved.line = s1.line;
-  move1 := s1.valid & free2 & !hold3 & (reuse1 | (!tag_write & !reread2));
+  reread2 := replay2 & !tag_write & !hold3;
+  move1 := s1.valid & free2 & !hold3 & (reuse1 | (want1 & !tag_write & !replay2));
   free1 := !s1.valid | move1;
   move0 := s0.valid & free1 & !hold3;
   free0 := (!s0.valid & !hold3) | move0;
@@ -337,9 +350,12 @@ begin
   endif;
 
   -- S2 TAG COMPARE OR SAVED LOOKUP
+  -- A beat that follows S2 without a saved lookup of its line replays.
   if move1 then
     s2 := s1;
-    if reuse1 then
+    if reuse1 & !(saved.valid & saved.line = s1.line) then
+      s2.look := NONE;
+    elsif reuse1 then
       s2.look := saved.look;
       if saved.look = HIT then
         s2.way := saved.way;
@@ -440,6 +456,8 @@ begin
     undefine saved.look;
     undefine saved.way;
   endif;
+  s2_waiting := waiting;
+  engine_waited := tag_request & !tag_write;
 
   -- OUTPUT QUEUE AND dm_ready
   if s6.valid then
@@ -482,6 +500,8 @@ ruleset r: Regime do
     endfor;
     undefine saved;
     saved.valid := false;
+    s2_waiting := false;
+    engine_waited := false;
     undefine mshr;
     mshr.state := FREE;
   end;
