@@ -34,6 +34,7 @@ signoff: gds views
 	$(MAKE) clocks slvt
 	bash scripts/fourstate.sh
 	bash tests/clock_switch/run.sh
+	bash tests/cfg_reset/run.sh
 	bash tb/rate_probe.sh build/hsb/6_final.v
 	FLOORPLAN_ODB=build/hsb/6_final.odb openroad -exit -no_init scripts/check_floorplan.tcl
 

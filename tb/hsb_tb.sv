@@ -572,8 +572,13 @@ module hsb_tb;
 
   always @(dec_valid) check_source("dec_valid", core_rate);
 
+  bit core_rate_on_lo = 1'b0;      // the last move of core_rate fell on a clk_lo edge
+  real core_rate_lo_ns = -1.0;     // the last clk_lo edge up to that move
+
   always @(core_rate) begin
     check_source("core_rate", !core_rate);
+    core_rate_on_lo = $realtime == lo_rise_ns;
+    core_rate_lo_ns = lo_rise_ns;
     core_rate_ns = $realtime;
     beat_before_switch_ns = last_beat_ns;
     reads_open_at_switch = memory.reads.size();
@@ -902,6 +907,31 @@ module hsb_tb;
     end
   end
 
+  // From the fall of core_rst_n to its rise no core_clk edge may find dm_ready or sch_ready high.
+  // Only the case that resets the core under traffic sets this watch.
+  bit reset_entry_watch = 1'b0;
+
+  initial begin : reset_entry
+    forever begin
+      real fall_ns;
+      @(negedge core_rst_n);
+      fall_ns = $realtime;
+      if (reset_entry_watch) begin
+        #0.001;
+        if (dm_ready !== 1'b0 || sch_ready !== 1'b0)
+          fail($sformatf("dm_ready %b sch_ready %b just after core_rst_n fell at %0.3f ns", dm_ready, sch_ready, fall_ns));
+        while (core_rst_n === 1'b0) begin
+          @(posedge clk_hi or posedge core_rst_n);
+          if (core_rst_n === 1'b0 && (dm_ready !== 1'b0 || sch_ready !== 1'b0)) begin
+            fail($sformatf("dm_ready %b sch_ready %b on the clk_hi edge %0.3f ns after core_rst_n fell, so the port took a transfer in reset",
+                           dm_ready, sch_ready, $realtime - fall_ns));
+            break;
+          end
+        end
+      end
+    end
+  end
+
   // The reset falls at a random point of a clk_hi cycle, or phase_ns after a clk_hi edge.
   task automatic assert_core_reset(input int hold_cycles, input real phase_ns = -1.0);
     if (phase_ns < 0.0) #(real'($urandom_range(900)) / 1000.0);
@@ -1142,10 +1172,14 @@ module hsb_tb;
     return count;
   endfunction
 
+  function automatic real window_cycles();
+    return real'(longint'((measure_last_time - measure_first_time) * 1000.0) /
+                 longint'(hi_edge_period * 1000.0)) + 1.0;
+  endfunction
+
   function automatic void report_window(string name);
     real cycles;
-    cycles = real'(longint'((measure_last_time - measure_first_time) * 1000.0) /
-                   longint'(hi_edge_period * 1000.0)) + 1.0;
+    cycles = window_cycles();
     if (measure_count == 0) begin
       fail($sformatf("no beat measured for %s", name));
       return;
@@ -1515,7 +1549,83 @@ module hsb_tb;
     rate_watch = 1'b0;
     memory_defaults();
     report_rate_steps();
+    core_reset_after_core_rate();
     report_core_clock();
+  endtask
+
+  // CORE RESET RIGHT AFTER CORE_RATE ROSE
+  // The neighbours move to clk_lo on their first edge after core_rate rises, and core_rst_n falls
+  // 0.1 to 4.5 ns after that edge, while the switch is still on clk_hi or moving, for 3 to 10 ns.
+  // core_rate must leave 1 on a clk_lo edge as in a change back to clk_hi. RATE still holds 1, so
+  // the block then comes up on clk_lo, and a write of 0 brings it back to clk_hi.
+  task automatic core_reset_after_core_rate();
+    real fall_ns [8] = '{0.1, 0.5, 0.9, 1.3, 1.7, 2.4, 3.3, 4.5};
+    real hold_ns [8] = '{3.0, 10.0, 6.5, 4.2, 8.7, 5.1, 9.4, 3.6};
+    nb_delay = '{1, 1, 1};
+    rate_watch = 1'b1;
+    foreach (fall_ns[k]) begin
+      real rise_ns;
+      int waited;
+      reg_write(REG_EVENTS, 32'h3F);
+      hi_cycles(40);
+      reg_write(REG_RATE, 32'h1);
+      waited = 0;
+      while (core_rate !== 1'b1 && waited < 4000) begin
+        @(posedge clk_hi);
+        #0.001;
+        waited++;
+      end
+      if (core_rate !== 1'b1) begin
+        fail("core_rate did not rise after a write of 1 to RATE");
+        break;
+      end
+      rise_ns = core_rate_ns;
+      #(rise_ns + fall_ns[k] - $realtime);
+      core_rst_n = 1'b0;
+      running_since_ps = -1;
+      core_resetting = 1'b1;
+      core_flush(1'b1);
+      #(hold_ns[k]);
+      hsb_ref_model::model.core_reset();
+      core_rst_n = 1'b1;
+      core_rise_ps = now_ps();
+      core_resetting = 1'b0;
+
+      waited = 0;
+      while (core_rate !== 1'b0 && waited < 4000) begin
+        @(posedge clk_lo);
+        waited++;
+      end
+      if (core_rate !== 1'b0)
+        fail($sformatf("core_rate stayed 1 after a core reset %0.1f ns after it rose", fall_ns[k]));
+      else if (!core_rate_on_lo)
+        fail($sformatf("core_rate fell at %0.3f ns, not on a clk_lo edge (last at %0.3f ns), after a core reset %0.1f ns after it rose, held %0.1f ns",
+                       core_rate_ns, core_rate_lo_ns, fall_ns[k], hold_ns[k]));
+
+      // up again on clk_lo, then back to clk_hi
+      wait_core_ready(400);
+      waited = 0;
+      while (dm_ready !== 1'b1 && waited < 20000) begin
+        @(posedge clk_hi);
+        waited++;
+      end
+      if (core_rate !== 1'b1 || !neighbours_match() || dm_ready !== 1'b1)
+        fail($sformatf("after a core reset in a change to clk_lo: dm_ready %b, core_rate %b, neighbours %0d%0d%0d, RATE 1",
+                       dm_ready, core_rate, nb_rate[0], nb_rate[1], nb_rate[2]));
+      source.send_range(1, 0, 16, 1'b1);
+      wait_idle(10000, "beats on clk_lo after a core reset in a rate change");
+      wait_status(STATUS_RATE_BUSY, 1'b0, 100, "rate_busy after a core reset in a rate change");
+      fab_cycles(20);
+      reg_write(REG_EVENTS, 32'h3F);
+      reg_write(REG_RATE, 32'h0);
+      wait_event(EVENT_RATE_DONE, 400, "rate_done back to clk_hi after a core reset in a rate change");
+      if (core_rate !== 1'b0) fail("core_rate not 0 after the change back to clk_hi");
+      source.send_range(1, 0, 16, 1'b0);
+      wait_idle(10000, "beats on clk_hi after a core reset in a rate change");
+    end
+    rate_watch = 1'b0;
+    nb_delay = '{3, 4, 5};
+    reg_write(REG_EVENTS, 32'h3F);
   endtask
 
   // CORE RESET ALONE
@@ -1583,6 +1693,40 @@ module hsb_tb;
     for (int p = 3; p <= 7; p++) source.send_range(p, 0, 64, 1'b0);
     wait_idle(40000, "traffic after core reset");
     resets_in_access();
+    resets_under_traffic();
+  endtask
+
+  // CORE RESETS WITH BOTH INPUT PORTS BUSY
+  // The dematcher offers a hit and the scheduler a DEADLINE at every edge at which their ports are
+  // open. Each reset falls at one of eight phases of the cycle after an edge that found both ports
+  // open, where sch_ready, high at most every other edge, is high again on the next edge.
+  task automatic resets_under_traffic();
+    for (int k = 0; k < 8; k++) begin
+      int waited;
+      setup_process(1, 32'h70000, 10);
+      wait_messages();
+      source.send_range(1, 0, 64, 1'b1);
+      wait_idle(10000, "lines for traffic into a core reset");
+      traffic_hit_processes = '{1};
+      traffic_hit_words = 64;
+      traffic_on = 1'b1;
+      for (int m = 0; m < 400; m++) sch_queue.push_back(message_deadline(1, 10));
+      hi_cycles(20 + k);
+      waited = 0;
+      do begin
+        @(posedge clk_hi);
+        waited++;
+      end while (!(dm_ready === 1'b1 && sch_ready === 1'b1 && dm_valid && sch_valid) && waited < 2000);
+      if (waited >= 2000) fail("dm_ready and sch_ready were never high together under traffic");
+      reset_entry_watch = 1'b1;
+      assert_core_reset(4, hi_period * (real'(k) + 0.5) / 8.0);
+      reset_entry_watch = 1'b0;
+      stop_traffic();
+      trim_dematcher();
+      while (sch_queue.size() > (sch_valid ? 1 : 0)) void'(sch_queue.pop_back());
+      wait_core_ready(400);
+      wait_idle(10000, "traffic after a core reset under traffic");
+    end
   endtask
 
   // CORE RESETS AT EVERY POINT OF A CORE REGISTER ACCESS
@@ -1692,6 +1836,7 @@ module hsb_tb;
     fabric_reset_at_write_command();
     release_in_fabric_reset();
     release_before_fabric_reset();
+    fabric_reset_in_core_write();
     $display("fabric reset run: %0d refills replaced a lost line, %0d of them with an older value",
              hsb_ref_model::model.refills_adopted, hsb_ref_model::model.lines_lost_older);
   endtask
@@ -1756,6 +1901,59 @@ module hsb_tb;
       expect_fabric_lost_events($sformatf("reset %0.1f ns after a release walk", lead_ns[k]));
       reg_expect(REG_EVENTS, 32'h0, 32'h20);
     end
+  endtask
+
+  // FABRIC RESET DURING A CORE REGISTER WRITE
+  // A write of 0x01FFFFFF to BASE[47] is cut by a fabric reset that falls from its address phase to
+  // past the core edge that loads it, in thirds of a fab_clk cycle. The transfer is lost with the
+  // fabric side, and BASE[40] to BASE[47] must each hold the value from before, or BASE[47] the
+  // whole written one.
+  task automatic fabric_reset_in_core_write();
+    logic [24:0] old_base [40:47];
+    logic [31:0] value;
+    int written;
+    written = 0;
+    for (int step = 0; step < 18; step++) begin
+      ahb_request_t request;
+      int id;
+      for (int p = 40; p <= 47; p++) begin
+        old_base[p] = 25'h0A5_0000 + 25'(step * 16'h0101 + p);
+        reg_write(REG_BASE + 12'(4 * p), 32'(old_base[p]));
+      end
+      id = ahb_issued;
+      ahb_issued++;
+      request.id = id;
+      request.other = 1'b0;
+      request.write = 1'b1;
+      request.address = REG_BASE + 12'(4 * 47);
+      request.wdata = 32'h01FF_FFFF;
+      request.size = 3'd2;
+      ahb_requests.push_back(request);
+      while (ahb_requests.size() > 0) @(posedge fab_clk);
+      fab_cycles(step / 3);
+      #(fab_period * (real'(step % 3) + 0.5) / 3.0);
+      fabric_reset_now(4);
+      if (ahb_completed <= id) begin
+        ahb_completed = id + 1;
+      end else begin
+        if (!ahb_result_error[id]) model_register_write(request.address, request.wdata);
+        ahb_result_data.delete(id);
+        ahb_result_error.delete(id);
+        ahb_result_waits.delete(id);
+      end
+      expect_fabric_lost_events($sformatf("fabric reset %0d thirds of a cycle into a core register write", step));
+      for (int p = 40; p <= 47; p++) begin
+        reg_read(REG_BASE + 12'(4 * p), value);
+        if (p == 47 && value == 32'h01FF_FFFF) begin
+          written++;
+          hsb_ref_model::model.write_base(p, value[24:0]);
+        end else if (value !== 32'(old_base[p])) begin
+          fail($sformatf("BASE[%0d] reads %08h after a fabric reset %0d thirds of a fab_clk cycle into a write of 01ffffff to BASE[47], expected %08h%s",
+                         p, value, step, old_base[p], p == 47 ? " or 01ffffff" : ""));
+        end
+      end
+    end
+    $display("%0d of 18 core register writes cut by a fabric reset were carried out", written);
   endtask
 
   // AW is held off, so the command queue fills behind the second writeback. The clean fill between
@@ -1915,6 +2113,59 @@ module hsb_tb;
     reg_expect(REG_RATE, 32'h0, 32'h1);
     reg_expect(REG_PROC, 32'h1_1234, 32'h1_FFFF);
     reg_expect(REG_EVENTS, 32'h0, 32'h3F);
+
+    fill_hit_window();
+  endtask
+
+  // SEQUENTIAL HITS WHILE PREFETCH FILLS RUN
+  // Process 0 has its 32 lines (sets 0 to 31) cached and streams 1,500 hits at sequential offsets.
+  // Process 2 owns sets 32 to 63, which are empty, so its 32 PREFETCHes fill without an eviction.
+  // They go out 5 ns after the first hit is taken, and every fill must run inside the window.
+  task automatic fill_hit_window();
+    int beats;
+    int waited;
+    int reads_first;
+    int fills;
+    int writes_before;
+    longint taken;
+    beats = 1500;
+    power_up_reset();
+    dec_ready_percent = 100;
+    setup_process(0, 32'h1000, 16'h0100);
+    setup_process(2, 32'h80020, 16'h0200);
+    wait_messages();
+    prefill(0, 256);
+    wait_idle(30000, "lines of the hit stream");
+    wait_axi_idle(2000);
+    memory.read_latency_min = 0;
+    memory.read_latency_max = 4;
+    writes_before = memory.aw_count;
+
+    start_window(beats);
+    taken = dm_accepted;
+    for (int pass = 0; pass < beats / 256; pass++) source.send_range(0, 0, 256, 1'b0);
+    source.send_range(0, 0, beats % 256, 1'b0);
+    while (dm_accepted == taken) @(posedge clk_hi);
+    #5.0;
+    for (int k = 0; k < 32; k++) sch_queue.push_back(message_prefetch(2, k));
+    reads_first = -1;
+    waited = 0;
+    while (measure_count < beats && waited < 20000) begin
+      @(posedge clk_hi);
+      if (reads_first < 0 && measure_count > 0) reads_first = memory.ar_count;
+      waited++;
+    end
+    fills = memory.ar_count - reads_first;
+    wait_idle(20000, "hits while fills run");
+    measure_on = 1'b0;
+    report_window("fill_hit_llrs_per_cycle");
+    if (measure_count != beats) fail($sformatf("%0d of %0d hit beats measured while fills ran", measure_count, beats));
+    else if (window_cycles() > real'(beats))
+      fail($sformatf("%0d sequential hits took %0.0f core cycles while %0d PREFETCH fills ran, more than one cycle a beat",
+                     beats, window_cycles(), fills));
+    if (fills < 32) fail($sformatf("%0d of the 32 PREFETCH fills ran inside the hit window", fills));
+    if (memory.aw_count != writes_before) fail("a line was written back while the hits and fills ran, so the window is not the one stated");
+    memory_defaults();
   endtask
 
   // READY INPUTS AT RANDOM, THEN HELD HIGH
@@ -2224,6 +2475,73 @@ module hsb_tb;
     if (memory.max_reads_outstanding < 2) $display("note: no two fills were outstanding at once");
     memory.read_latency_min = 2;
     memory.read_latency_max = 12;
+
+    release_then_initial();
+  endtask
+
+  // RELEASE RIGHT AHEAD OF THE NEXT INITIAL TRANSMISSION
+  // BASE[p] = 0x100000 * (p + 1), so line 12 of processes 0 to 5 falls in set 12. The first beat of
+  // process 0's next initial transmission is offered on the edge after the one that takes RELEASE,
+  // while the registered dm_ready may still be high, and must wait until the walk has ended.
+  task automatic release_then_initial();
+    longint taken;
+    int edges;
+    int line;
+    power_up_reset();
+    for (int p = 0; p <= 5; p++) reg_write(REG_BASE + 12'(4 * p), 32'h100000 * (p + 1));
+    sch_queue.push_back(message_deadline(0, 16'h1000));
+    for (int p = 1; p <= 5; p++) sch_queue.push_back(message_deadline(p, 16'h2000 + p));
+    wait_messages();
+    line = hsb_ref_model::model.line_of(0, 12'h60);
+    source.send_beat(0, 12'h60, 1'b1, 1'b1);
+    wait_idle(5000, "initial beat ahead of RELEASE");
+    wait_axi_idle(2000);
+
+    // edge N takes RELEASE
+    taken = sch_accepted;
+    sch_queue.push_back(message_release(0));
+    edges = 0;
+    while (sch_accepted == taken && edges < 400) begin
+      @(posedge clk_hi);
+      #(hi_period / 8.0);
+      edges++;
+    end
+    if (sch_accepted == taken) fail("RELEASE of process 0 was not taken");
+    source.send_beat(0, 12'h67, 1'b1, 1'b0);
+
+    // edges N+1 on, until sch_ready shows the end of the walk
+    edges = 0;
+    forever begin
+      @(posedge clk_hi);
+      edges++;
+      if (sch_ready === 1'b1) break;
+      if (dm_ready !== 1'b0) begin
+        fail($sformatf("dm_ready %b on edge N+%0d after the edge N that took RELEASE, before the walk ended, so the next initial beat was taken ahead of the walk",
+                       dm_ready, edges));
+        break;
+      end
+      if (edges >= 2000) begin
+        fail("sch_ready did not rise after RELEASE");
+        break;
+      end
+    end
+    wait_event(EVENT_RELEASE_DONE, 200, "release_done ahead of the next initial transmission");
+    hsb_ref_model::model.release_done();
+    reg_write(REG_EVENTS, 32'h3F);
+    wait_idle(5000, "initial beat behind RELEASE");
+
+    // set 12 filled by processes 1 to 5, then a retransmission of process 0
+    for (int p = 1; p <= 5; p++) source.send_beat(p, 12'h60, 1'b1, p == 5);
+    wait_idle(10000, "set 12 after RELEASE");
+    reg_expect(REG_PROC, {15'h0, hsb_ref_model::model.active[0], hsb_ref_model::model.deadline[0]}, 32'h1_FFFF);
+    sch_queue.push_back(message_deadline(0, 16'h1000));
+    wait_messages();
+    source.send_beat(0, 12'h63, 1'b0, 1'b0);
+    source.send_beat(0, 12'h67, 1'b0, 1'b1);
+    wait_idle(5000, "retransmission after RELEASE");
+    wait_axi_idle(2000);
+    $display("release ahead of an initial transmission: line %07h read %0d times and written back %0d times",
+             line, count_lines(memory.ar_lines, line), count_lines(memory.aw_lines, line));
   endtask
 
 

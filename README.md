@@ -200,7 +200,7 @@ switch* the rate change sequence.
 | `rtl/` | SystemVerilog, one module per file; `rtl/cells/` holds simulation models of the three kit cells that the RTL instantiates, for our own simulators only |
 | `macros/` | simulation models of the SRAM macros |
 | `tb/` | the self-checking testbench and the reference model |
-| `tests/` | directed case inputs (`tests/cases/`), the clock switch bench, fault cases |
+| `tests/` | directed case inputs (`tests/cases/`), the clock switch bench, the register access crossing bench, fault cases |
 | `model/` | Murphi models of the line protocol and the hit pipeline |
 | `constraints/` | SDC for `fast`, `powersave` and `shift` |
 | `flow/` | ORFS synthesis settings and our own OpenROAD stages |
@@ -233,6 +233,7 @@ Verilator, Icarus Verilog, KLayout, and `rumur` for the models.
 | `bash tb/rate_probe.sh [netlist]` | the rate change bench with a probe on `core_clk`, on the RTL or a netlist; `--self-test` must report short pulses |
 | `make model` | Murphi models (outside CI) |
 | `tests/clock_switch/run.sh` | the clock switch bench |
+| `tests/cfg_reset/run.sh` | the register access crossing of the AHB slave and the bridge, with a delay on each word bit, cut by a fabric reset; `--clear-words` must report wrong writes |
 | `scripts/fourstate.sh` | four-state Icarus run after reset |
 | `bash tests/walk_owner/prove.sh [dir]` | equivalence proof of the line engine against mutant 109, with a wrong change that must be refuted |
 
