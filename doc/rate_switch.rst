@@ -86,6 +86,14 @@ rising edge of the source that ``core_rate`` names (``core_rate`` itself on
 the source it leaves). The sign-off bench may not reach inside the block, so
 ``tb/rate_probe.sh`` builds the same test with ``tb/hsb_clock_probe.sv``
 bound to the net ``core_clk`` for the leg times and the pulse widths.
+After the eight changes the run applies core resets. In the first group the
+reset falls 0.1 to 4.5 ns after ``core_rate`` rises towards ``clk_lo`` and is
+held 3 to 10 ns, and ``core_rate`` must fall on a ``clk_lo`` edge. In the
+last the neighbours follow ``core_rate`` only after 2000 of their own edges,
+so they still report ``clk_lo`` when the block starts its own change back to
+``clk_lo``. At the end of every change STATUS must show the target in
+``rate_current`` by the time it clears ``rate_busy`` and sets ``core_ready``.
+These resets are not in the table below.
 
 The table gives the ranges over 88 changes of
 ``SEEDS="default 1 2 3 4 5 6 7 8 9 10" bash tb/rate_probe.sh`` on the RTL

@@ -1550,7 +1550,78 @@ module hsb_tb;
     memory_defaults();
     report_rate_steps();
     core_reset_after_core_rate();
+    core_reset_with_neighbours_on_lo();
     report_core_clock();
+  endtask
+
+  // END OF A RATE CHANGE
+  // A change ends only after core_clk runs on the target source. STATUS is read back to back until
+  // it shows the end (rate_busy clear, core_ready set), and that read must already give the target
+  // in rate_current, as must a read started as soon as irq shows rate_done. IRQ_EN must hold only
+  // rate_done.
+  task automatic expect_rate_end(input bit target, input string what);
+    logic [31:0] status;
+    logic [31:0] events;
+    int polls;
+    polls = 0;
+    do begin
+      read_status(status);
+      polls++;
+    end while ((status[STATUS_RATE_BUSY] !== 1'b0 || status[STATUS_CORE_READY] !== 1'b1) && polls < 4000);
+    if (status[STATUS_RATE_BUSY] !== 1'b0 || status[STATUS_CORE_READY] !== 1'b1) begin
+      fail({"STATUS never showed the end of the rate change, ", what});
+      return;
+    end
+    if (status[STATUS_RATE_CURRENT] !== target)
+      fail($sformatf("STATUS %02h at the end of a rate change, with rate_current other than the target %0d, %s",
+                     status[4:0], target, what));
+
+    polls = 0;
+    while (irq !== 1'b1 && polls < 400) begin
+      @(posedge fab_clk);
+      #(fab_period / 4.0);
+      polls++;
+    end
+    if (irq !== 1'b1) begin
+      fail({"irq did not show rate_done, ", what});
+      return;
+    end
+    read_status(status);
+    if (status[STATUS_RATE_CURRENT] !== target || status[STATUS_RATE_BUSY] !== 1'b0 || status[STATUS_CORE_READY] !== 1'b1)
+      fail($sformatf("STATUS %02h read as rate_done rose, expected rate_current %0d, rate_busy 0 and core_ready 1, %s",
+                     status[4:0], target, what));
+    reg_read(REG_EVENTS, events);
+    if (!events[EVENT_RATE_DONE]) fail({"irq high without rate_done, ", what});
+    reg_write(REG_EVENTS, 32'(1) << EVENT_RATE_DONE);
+  endtask
+
+  // CORE RESET ON CLK_LO WITH SLOW NEIGHBOURS
+  // The neighbours follow core_rate only after 2000 of their own edges, longer than the reset, the
+  // return to clk_hi and the initialisation together. They still report clk_lo when the block,
+  // with RATE at 1, starts its own change back to clk_lo, so that change can end as soon as the
+  // switch has moved.
+  task automatic core_reset_with_neighbours_on_lo();
+    rate_watch = 1'b1;
+    reg_write(REG_EVENTS, 32'h3F);
+    reg_write(REG_RATE, 32'h1);
+    expect_rate_end(1'b1, "change to clk_lo");
+    if (!neighbours_match() || core_rate !== 1'b1) fail("neighbours or core_rate not on clk_lo after the change");
+
+    nb_delay = '{2000, 2000, 2000};
+    rate_watch = 1'b0;             // the ports fall with core_rst_n, off any clock edge
+    assert_core_reset(16);
+    rate_watch = 1'b1;
+    expect_rate_end(1'b1, "own change to clk_lo after a core reset, with the neighbours still on clk_lo");
+    if (nb_rate[0] !== 1'b1 || nb_rate[1] !== 1'b1 || nb_rate[2] !== 1'b1)
+      fail("a neighbour left clk_lo during the core reset, so the case did not run as planned");
+    nb_delay = '{3, 4, 5};
+    source.send_range(1, 0, 16, 1'b1);
+    wait_idle(10000, "beats on clk_lo after a core reset with the neighbours on clk_lo");
+
+    reg_write(REG_RATE, 32'h0);
+    expect_rate_end(1'b0, "change back to clk_hi");
+    if (core_rate !== 1'b0) fail("core_rate not 0 after the change back to clk_hi");
+    rate_watch = 1'b0;
   endtask
 
   // CORE RESET RIGHT AFTER CORE_RATE ROSE

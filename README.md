@@ -36,7 +36,7 @@ outline and three signoff modes (`fast`, `powersave`, `shift`).
 | scan chains | 16 | 16, shifted clean by `scripts/scan_shift.sh` on the final database (772 shift cycles) | runs/35 (`cf2273a`) |
 | rate changes | no lost or reordered beat, no pulse under half a `clk_hi` period | 8 changes under load pass on the RTL and on the synthesized and final netlists; shortest pulse 471.0 ps in zero-delay simulation | bench `test=rate`, `tb/rate_probe.sh`, runs/35 (`cf2273a`) |
 | coverage | 90% of lines and of branches | 100% of lines, 99.8% of branches | runs/35 (`cf2273a`) (sign-off) |
-| mutants caught | 26 of 30, 14 of 20 in control logic | 30 of 30, 19 of 20; 109 survives in sign-off and is proved equivalent by `tests/walk_owner/prove.sh` | runs/35 (`cf2273a`) (sign-off), runs/05 |
+| mutants caught | 26 of 30, 14 of 20 in control logic | 30 of 30, 19 of 20; 108 (the walk owner load) survives in sign-off and is proved equivalent by `tests/walk_owner/prove.sh` | runs/35 (`cf2273a`) (sign-off), runs/05 |
 | power on the hit window (1507 to 3391 ns), typical corner, `fast` | goal 78 mW | release 1.2 66.29 mW (clock tree 8.16, leakage 1.97); release 1.1 65.86 mW; release 1.0 106.48 mW | runs/35 (`cf2273a`); runs/23 (`816dd42`); runs/19 (`6dc88be`) |
 | power on the whole workload run | reported, no limit | release 1.1 63.12 mW; release 1.0 102.50 mW; not measured on release 1.2 | runs/23 (`816dd42`); runs/18 (`6dc88be`) |
 | spare cells | about 2% of the cell area, every logic site within about 15 um of a cluster | 2,033 cells, 256.1 um2 (2.4% of the cell area) in 99 clusters (60 full, 12 mixed, 25 reduced, 2 switch; by domain 91 `core_clk`, 6 `fab_clk`, one on each of `clk_hi` and `clk_lo`); 240 spare flops on the `core_clk` (210) and `fab_clk` (30) trees and 4 on the source clock buffers; worst site 14.07 um from a spare over 1,686,962 sites; utilization at placement 53.7% against 53.0% | runs/35 (`cf2273a`), runs/32 (`549c4aa`) |
@@ -235,7 +235,7 @@ Verilator, Icarus Verilog, KLayout, and `rumur` for the models.
 | `tests/clock_switch/run.sh` | the clock switch bench |
 | `tests/cfg_reset/run.sh` | the register access crossing of the AHB slave and the bridge, with a delay on each word bit, cut by a fabric reset; `--clear-words` must report wrong writes |
 | `scripts/fourstate.sh` | four-state Icarus run after reset |
-| `bash tests/walk_owner/prove.sh [dir]` | equivalence proof of the line engine against mutant 109, with a wrong change that must be refuted |
+| `bash tests/walk_owner/prove.sh [dir]` | equivalence proof of the line engine against mutant 108 (the walk owner load), with a wrong change that must be refuted |
 
 `build/` may be a link to a folder elsewhere. Each flow stage is redone only
 when the content of its inputs changes.
