@@ -195,8 +195,55 @@ proc split_test_enable_nets {margin_percent group_size master_name} {
   puts "test enable nets split: [dict size $split]; other pins over [format %.0f $limit] ps left to the repairs: [dict size $other] [lrange [dict keys $other] 0 9]"
 }
 
+# CORE TREE LEAVES
+# The plan holds the core tree, from the switch output to a register, to
+# 265 ps at the slow corner. The tree stage sizes leaf clock gates by their
+# load count, and an ICGx4 at the far end of a trunk branch left two of its
+# registers up to 2.9 ps over (run 40). Each leaf clock gate whose latest
+# register is within the margin of the limit, on the routed parasitics,
+# takes the first larger gate that brings it under, or the largest. Its
+# registers then capture earlier, which the setup and hold repairs that
+# follow see.
+set tree_limit_ps 265
+set tree_margin_ps 5
+set leaf_gate_sizes {ICGx5_ASAP7_75t_SL ICGx6p67DC_ASAP7_75t_SL ICGx8DC_ASAP7_75t_SL}
+proc latest_register {gate} {
+  set latest 0
+  foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects $gate -filter "direction==output"]] -filter "direction==input"] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne ""} {
+      set latest [expr {max($latest, $arrival)}]
+    }
+  }
+  return $latest
+}
+proc size_tree_leaves {} {
+  set switch [get_property [get_pins u_clock_switch.u_mux_test.u_ao/Y] arrival_max_rise]
+  set bound [expr {$::tree_limit_ps - $::tree_margin_ps}]
+  set resized 0
+  foreach gate [get_cells -quiet -filter "ref_name=~ICG*" *] {
+    set tree [expr {[latest_register $gate] - $switch}]
+    if {$tree <= $bound} {
+      continue
+    }
+    set from [get_property $gate ref_name]
+    set index [lsearch -exact $::leaf_gate_sizes $from]
+    foreach size [lrange $::leaf_gate_sizes [expr {$index + 1}] end] {
+      replace_cell $gate $size
+      if {[latest_register $gate] - $switch <= $bound} {
+        break
+      }
+    }
+    puts [format "tree leaf %s: %s to %s, tree %.1f to %.1f ps" [get_full_name $gate] $from \
+      [get_property $gate ref_name] $tree [expr {[latest_register $gate] - $switch}]]
+    incr resized
+  }
+  puts "tree leaves resized: $resized"
+}
+
 global_route -start_incremental
 if {$mode eq "fast"} {
+  size_tree_leaves
   unset_case_analysis [get_ports {scan_en test_mode}]
   repair_design -slew_margin 10 -cap_margin 10
   split_test_enable_nets 10 24 BUFx8_ASAP7_75t_L
