@@ -197,53 +197,58 @@ proc split_test_enable_nets {margin_percent group_size master_name} {
 
 # CORE TREE LEAVES
 # The plan holds the core tree, from the switch output to a register, to
-# 265 ps at the slow corner. The tree stage sizes leaf clock gates by their
-# load count, and an ICGx4 at the far end of a trunk branch left two of its
-# registers up to 2.9 ps over (run 40). Each leaf clock gate whose latest
-# register is within the margin of the limit, on the routed parasitics,
-# takes the first larger gate that brings it under, or the largest. Its
-# registers then capture earlier, which the setup and hold repairs that
-# follow see.
+# 265 ps at the slow corner. A leaf clock gate of the output queue with
+# three of its eight registers 40 to 60 um away left two of them up to
+# 2.9 ps over (run 40). A larger gate did not serve: its new clock input
+# pin sent the trunk branch net above it back through the router, which put
+# it on M2 to M5, and the other leaves of that branch came 9 ps later. So
+# each register whose tree is within the margin of the limit, on the routed
+# parasitics, and that lies farther than the reach from its clock driver,
+# is moved next to the driver and legalized with the other changes. Only
+# the leaf net and the register's own nets are routed again. That shortens
+# the leaf net, which brings the driver's other registers forward too. The
+# moved registers' data paths had 100 ps of setup or more, and the repairs
+# below see them. Spare cells are never moved.
 set tree_limit_ps 265
 set tree_margin_ps 5
-set leaf_gate_sizes {ICGx5_ASAP7_75t_SL ICGx6p67DC_ASAP7_75t_SL ICGx8DC_ASAP7_75t_SL}
-proc latest_register {gate} {
-  set latest 0
-  foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects $gate -filter "direction==output"]] -filter "direction==input"] {
-    set arrival [get_property $pin arrival_max_rise]
-    if {$arrival ne ""} {
-      set latest [expr {max($latest, $arrival)}]
-    }
-  }
-  return $latest
-}
-proc size_tree_leaves {} {
+set leaf_reach_um 25
+proc move_late_registers {} {
+  set block [ord::get_db_block]
   set switch [get_property [get_pins u_clock_switch.u_mux_test.u_ao/Y] arrival_max_rise]
   set bound [expr {$::tree_limit_ps - $::tree_margin_ps}]
-  set resized 0
-  foreach gate [get_cells -quiet -filter "ref_name=~ICG*" *] {
-    set tree [expr {[latest_register $gate] - $switch}]
-    if {$tree <= $bound} {
+  set reach [expr {int($::leaf_reach_um * 1000)}]
+  set moved 0
+  foreach pin [get_pins -quiet -hierarchical */CLK] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || $arrival - $switch <= $bound} {
       continue
     }
-    set from [get_property $gate ref_name]
-    set index [lsearch -exact $::leaf_gate_sizes $from]
-    foreach size [lrange $::leaf_gate_sizes [expr {$index + 1}] end] {
-      replace_cell $gate $size
-      if {[latest_register $gate] - $switch <= $bound} {
-        break
-      }
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {[string match spare_* [$inst getName]] || ![[$inst getMaster] isSequential]} {
+      continue
     }
-    puts [format "tree leaf %s: %s to %s, tree %.1f to %.1f ps" [get_full_name $gate] $from \
-      [get_property $gate ref_name] $tree [expr {[latest_register $gate] - $switch}]]
-    incr resized
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+    if {[llength $driver] != 1} {
+      continue
+    }
+    set source [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    lassign [$inst getLocation] x y
+    lassign [$source getLocation] to_x to_y
+    if {abs($x - $to_x) + abs($y - $to_y) <= $reach} {
+      continue
+    }
+    $inst setLocation $to_x [expr {$to_y + [[$source getMaster] getHeight]}]
+    $inst setPlacementStatus PLACED
+    puts [format "tree leaf register %s: tree %.1f ps, %.1f um from %s" [$inst getName] [expr {$arrival - $switch}] \
+      [expr {(abs($x - $to_x) + abs($y - $to_y)) / 1000.0}] [$source getName]]
+    incr moved
   }
-  puts "tree leaves resized: $resized"
+  puts "tree leaf registers moved: $moved"
 }
 
 global_route -start_incremental
 if {$mode eq "fast"} {
-  size_tree_leaves
+  move_late_registers
   unset_case_analysis [get_ports {scan_en test_mode}]
   repair_design -slew_margin 10 -cap_margin 10
   split_test_enable_nets 10 24 BUFx8_ASAP7_75t_L
@@ -257,6 +262,7 @@ set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] &&
+      [lindex [dict get $before $name] 1] eq [$inst getLocation] &&
       [$inst getPlacementStatus] ne "LOCKED" && [$inst getPlacementStatus] ne "FIRM"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
