@@ -197,18 +197,16 @@ proc split_test_enable_nets {margin_percent group_size master_name} {
 
 # CORE TREE LEAVES
 # The plan holds the core tree, from the switch output to a register, to
-# 265 ps at the slow corner. A leaf clock gate of the output queue with
-# three of its eight registers 40 to 60 um away left two of them up to
-# 2.9 ps over (run 40). A larger gate did not serve: its new clock input
-# pin sent the trunk branch net above it back through the router, which put
-# it on M2 to M5, and the other leaves of that branch came 9 ps later. So
-# each register whose tree is within the margin of the limit, on the routed
-# parasitics, and that lies farther than the reach from its clock driver,
-# is moved next to the driver and legalized with the other changes. Only
-# the leaf net and the register's own nets are routed again. That shortens
-# the leaf net, which brings the driver's other registers forward too. The
-# moved registers' data paths had 100 ps of setup or more, and the repairs
-# below see them. Spare cells are never moved.
+# 265 ps at the slow corner. A leaf clock gate of the output queue whose
+# registers lay up to 60 um away left two of them 2.9 ps over (run 40).
+# Each register within the margin of that limit, on the routed parasitics,
+# that lies farther than the reach from its clock driver moves next to the
+# driver, which shortens the leaf net for all of the driver's registers.
+# A larger gate is no cure: its new clock pin sends the trunk branch net
+# above it back through the router, which put that net on M2 to M5 and
+# made the branch's other leaves 9 ps later. The moved registers' data
+# paths had 100 ps of setup or more. This session keeps their nets' routed
+# parasitics, so the final extraction judges the move. Spare cells stay.
 set tree_limit_ps 265
 set tree_margin_ps 5
 set leaf_reach_um 25
