@@ -128,52 +128,61 @@ floorplan checks pass and run inside `make signoff`. Nothing is pending in
 `signoff/pending`.
 
 Open items and known weaknesses:
-- On release 1.2's final database, with extracted parasitics, the four tag
-  array ways' clock pins arrive before release 1.0's tree window: by up to
-  1.0 ps at the slow corner and 2.9 ps at the fast corner (runs/35). The
-  plan asks for the window on the tree database, where all 16 pins are
-  inside, and sign-off's setup and hold pass; release 1.1 was inside on its
-  final database as well, so this is a change that release 1.2 makes and
-  that was not repaired.
-- Release 1.2's sign-off step inside its own `make signoff` (run 35) first
-  ended with the `routing` check killed by the machine's memory limit,
-  while three sign-off runs shared the machine; it was run again alone
-  (runs/35).
-- The core insertion read at global route is 15 ps below the extracted
-  figure (329.2 against 344.1 ps in `powersave`). About 12 ps of it is one
-  upper branch net whose M7 guide lies over the M7 power stripes and was
-  routed on M5 by the detailed router; `set_routing_layers` binds only the
-  global router (runs/38). Not repaired.
+- The plan's split of the core insertion holds in release 1.3 only because
+  the ECO stage moves registers that lie far from their leaf clock gate
+  (run 40). The tree stage sizes leaf gates by their load count and places
+  them by their registers' centre, and on run 40's first final database an
+  output queue gate with registers up to 60 um away left two of them at
+  267.9 ps against 265 ps. The move is judged on the routed parasitics of
+  the nets before it; the final extraction then read 257.3 ps.
+- `set_routing_layers` binds only the global router. A clock net that the
+  ECO sends back through the router can leave M6 and M7: a larger leaf gate
+  tried in run 40 moved the trunk branch net above it onto M2 to M5, and its
+  other leaves came 9 ps later. The ECO stage therefore changes no cell on a
+  trunk net.
+- The bench cannot show the register access crossing's fault at zero delay,
+  so `tests/cfg_reset/run.sh`, a bench of the AHB slave and the bridge with
+  a delay on each word bit, holds that crossing. The main bench's fabric
+  reset case passes with the words cleared as well.
+- Release 1.3 has no repeat build. A second build of its flow inputs was
+  stopped in its detailed route (runs/40), so `rebuilt` compares release
+  1.3's views only with the build that made them.
 - The metal-only trial's change script does not check that held wires
   leave a spare's pins reachable. Its first pick on run 33's database did
   not, the route left a short with a held net, and the trial was run again
-  with that spare excluded (`METAL_EXCLUDE`, runs/34).
+  with that spare excluded (`METAL_EXCLUDE`, runs/34). The trial was not
+  run on release 1.3.
 - Every figure through the SRAM macros rests on their typical-only timing
   views and is an estimate, in the Liberty views too.
 - The sign-off's DRC deck ran on 118 of the layout's 588 windows in every
   run; the other windows were not checked.
 - Equivalence leaves `scan_out` unchecked and rests two compare points on
   random simulation.
-- Sign-off's `clock_skew_ns` (158.3 ps in run 35; 141.9 ps in release 1.1)
-  has no limit. It is the spread of `scan_clk` over both trees in `shift`,
-  which are not balanced against each other (*Issoudun-HSB integration*,
-  Clocks).
+- Sign-off's `clock_skew_ns` (SKEW_NS_PLACEHOLDER) has no limit. It is the
+  spread of `scan_clk` over both trees in `shift`, which are not balanced
+  against each other (*Issoudun-HSB integration*, Clocks).
 - The integration SDC names a port register's clock pin as
   `-reference_pin`, so it changes whenever the tree changes.
 - The ECO route learns one blocked pin per try (one retry in run 23).
-- The placed cell count (74,224 with 2,033 spares) stays well above the
+- The placed cell count (CELLS_PLACEHOLDER) stays well above the
   requirement's estimate of 50,000; nothing was cut or padded to move it.
 - The power figures are sign-off's at the typical corner in `fast`, with the
-  activity of the locked workload run; the macros' fixed supply figures
-  (24.4 mW) are the specification's and were not measured. Release 1.2's
-  power over the whole workload run was not measured.
-- The GDS of two builds of one commit differ in a few hundred bytes from
-  the library's header on (runs 35 and 36); the differing records were not
-  decoded.
+  activity of the workload run, whose part up to the end of the power
+  window is unchanged; the macros' fixed supply figures (24.4 mW) are the
+  specification's and were not measured. Power over the whole workload run
+  was not measured on releases 1.2 and 1.3.
+- The GDS of two builds of one commit differed in a few hundred bytes from
+  the library's header on (release 1.2, runs 35 and 36); the differing
+  records were not decoded.
+- The hit pipeline model covers the new tag port priority (runs/39), but
+  its table of rules taken out one at a time was not run again, apart from
+  the replay of the S2 beat on a tag write.
 
-The RTL is frozen at commit `0206cbe` (see *Issoudun-HSB plan*, RTL freeze,
-for the frozen outline). A later RTL change needs a reason from a report, a
-review or a failing test.
+The RTL was frozen at commit `0206cbe` (see *Issoudun-HSB plan*, RTL
+freeze, for the frozen outline) and changed at commit `62f2129` to repair
+five defects at the ports, each with a test that fails on the RTL before it
+(runs/39). A later RTL change needs a reason from a report, a review or a
+failing test.
 
 The hand-off views are built by `make views` from the final database into
 `build/hsb/views/`: the GDS, a LEF abstract with the L as OVERLAP shapes and
