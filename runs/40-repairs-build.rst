@@ -92,6 +92,48 @@ core skew, slow           70.2 ps              69.7 ps              59.7 ps
 latest register           output queue entry 0 ``spare_c083_rdff0`` entry 6
 ========================= ==================== ==================== ==========
 
+Sign-off
+--------
+
+``signoff run signoff/hsb.toml --record -j 7`` on ECO 2's final database, in
+a worktree of ``34af977`` with the views of that database copied in (started
+at 05:30, ended at 06:15):
+
+.. code-block:: text
+
+   FAIL  slack        61 of 63 items passed, 1200 s
+           fail setup/fast/SS: -0.002897 ns (at least 0), axi_arready to u_cmd_fifo.rd_data[1]$_DFFE_PP_/D; 7 of 24731 endpoints miss, by 0.01135 ns in all
+           fail setup/powersave/SS: -0.002897 ns (at least 0), axi_arready to u_cmd_fifo.rd_data[1]$_DFFE_PP_/D; 7 of 24731 endpoints miss, by 0.01135 ns in all
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL hsb (not signed off): 28 passed; failed: slack; not applicable: lock, frozen, antenna, levels, record
+
+The failing path starts at the port with its budget (625 ps after the
+reference register's clock) and goes through ``hold22354`` (BUFx2, 50 ps, a
+hold buffer at the port) and the input buffer ``input17825`` (BUFx2 driving
+16.3 fF, 98 ps) into the FIFO's read enable. The ECO stage's own timing read
++2.6 ps at the slow corner, so its setup repair did not act. The two rows
+stand in ``signoff/pending``. A mend is a stronger input buffer there, in a
+layout that then needs its views, record and ``make signoff`` again; it was
+not made in this run. ``lock`` passed 3 of 3 in the project checkout.
+
+=============================== ==========================================
+figure                          run 40 (sign-off unless noted)
+=============================== ==========================================
+setup, slow corner              -2.9 ps ``fast`` and ``powersave`` (7
+                                ``fab_clk`` endpoints), +319.1 ps ``shift``
+hold                            +4.1 ps at the fast corner, +14.6 ps at
+                                the typical corner
+power on the hit window         66.49 mW (clock tree 8.24, leakage 1.98)
+IR drop                         1.21% VDD, 1.32% VSS
+placed cells, cell area         74,463 cells, 10,797.5 um2
+wire length                     855,628 um, 0 router violations
+clock slew at the registers     58.13 ps at the typical corner
+slew, capacitance               0 pins over; worst slew 284.3 ps
+DRC                             0 judged markers; 184,792 stock markers
+goals                           5 of 5, ``bench_fill_hit_llrs_per_cycle``
+                                32
+=============================== ==========================================
+
 Not run or stopped
 ------------------
 

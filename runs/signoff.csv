@@ -1,17 +1,18 @@
 name,figure,value
 hsb,bench_crowded_llrs_per_cycle,22.61
+hsb,bench_fill_hit_llrs_per_cycle,32
 hsb,bench_hit_latency_cycles,6
 hsb,bench_hit_llrs_per_cycle,32
-hsb,cell_area_um2,10805.5
+hsb,cell_area_um2,10797.5
 hsb,core_area_um2,55316.9
 hsb,die_area_um2,56346.3
 hsb,excepted_endpoints,688
 hsb,exceptions,38
-hsb,hold_slack_ns,0.003241
+hsb,hold_slack_ns,0.004054
 hsb,max_delays_ns,4.04751
 hsb,period_ns,0.941177
-hsb,power_mw,66.2885
-hsb,setup_slack_ns,0.000697
-hsb,synth_cells,67079
-hsb,timed_endpoints,75417
-hsb,wire_length_um,853394
+hsb,power_mw,66.4866
+hsb,setup_slack_ns,-0.002897
+hsb,synth_cells,67721
+hsb,timed_endpoints,75447
+hsb,wire_length_um,855628

@@ -59,6 +59,9 @@ run stage reached            NUM_PROCESSES WNS (ps)   TNS     hold      overflow
 37  placement (1.1)          48            +0.8       0       not run   not run    --    67,208 9,853
 37  placement (1.0)          48            +1.3       0       not run   not run    --    67,327 9,838
 38  reading of run 32        48            --         --      --        --         --    --     --
+39  RTL simulations          48            --         --      --        --         --    --     --
+40  placement                48            -0.2       -0.6    not run   not run    --    69,800 10,128
+40  final, after ECO 2       48            -2.9 (fab) -11.4   +4.1      0          0     74,463 10,798
 === ======================== ============= ========== ======= ========= ========== ===== ====== =============
 
 (1) router violations after the last pass; the kit's DRC deck has not run.

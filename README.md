@@ -8,44 +8,67 @@ the LDPC decoder and writes them back, companded to 4 bits, into a 32 KB
 block, `hsb`, in ASAP7 at 1.0625 GHz, with 14 SRAM macros on an L-shaped
 outline and three signoff modes (`fast`, `powersave`, `shift`).
 
-![routed hsb with the spare clusters, release 1.2 (run 35; run 32 drew the same picture)](doc/images/hsb_routed.png)
+![routed hsb with the spare clusters, the repaired RTL (run 40, after its ECO stage)](doc/images/hsb_routed.png)
 
 ![placed hsb with the spare clusters in magenta, run 32](doc/images/hsb_spares_placed.png)
 
+The table gives run 40, the layout of the repaired RTL, which is not signed
+off: sign-off's setup slack misses by 2.9 ps on seven fabric endpoints. The
+last signed-off release is 1.2 (see Releases).
+
 | target | limit | measured | run (commit) |
 |---|---|---|---|
-| core clock, `fast`, setup | 941.18 ps | WNS +0.7 ps at the slow corner, extracted | runs/35 (`cf2273a`) |
-| core clock, `powersave`, setup | 1356.34 ps | WNS +26.8 ps at the slow corner, extracted | runs/35 (`cf2273a`) |
-| hold, all three modes | 0 ps | +3.2 ps at the fast corner in each mode, +12.3 ps at the typical corner | runs/35 (`cf2273a`) |
-| core insertion delay, both functional modes | 350 ps (the plan's split: switch 85, tree 265) | 342.8 ps in `fast`, 344.1 ps in `powersave` (switch 80.4 and 81.8 ps, tree 190.2 to 262.3 ps) at the slow corner; 242.7 and 242.8 ps at the fast corner; extracted | runs/35 (`cf2273a`) |
-| core skew, both functional modes | 80 ps | 72.1 ps at the slow corner, 62.2 ps at the fast corner, extracted | runs/35 (`cf2273a`) |
-| fabric insertion and skew | 350 ps, 80 ps | 153.4 ps, 18.7 ps at the slow corner, extracted | runs/35 (`cf2273a`) |
-| SRAM clock pins | inside release 1.0's tree window at both corners, on the tree database (the plan) | all 16 inside on the tree database; **on the final database the four tag array ways arrive up to 1.0 ps early of the window at the slow corner and 2.9 ps at the fast corner** (release 1.1: all inside there too) | runs/35 (`cf2273a`) |
+| core clock, `fast`, setup | 941.18 ps | **WNS -2.9 ps at the slow corner, extracted, on 7 `fab_clk` endpoints from `axi_arready` into the command FIFO's read register** (in `signoff/pending`); the next worst endpoint, from `axi_wready`, +2.5 ps | runs/40 (`34af977`) |
+| core clock, `powersave`, setup | 1356.34 ps | **WNS -2.9 ps at the slow corner, the same `fab_clk` endpoints** | runs/40 (`34af977`) |
+| hold, all three modes | 0 ps | +4.1 ps at the fast corner in each mode, +14.6 ps at the typical corner | runs/40 (`34af977`) |
+| core insertion delay, both functional modes | 350 ps (the plan's split: switch 85, tree 265) | 338.2 ps in `fast`, 336.6 ps in `powersave` (switch 80.9 and 79.3 ps, tree 197.6 to 257.3 ps) at the slow corner; 233.5 and 232.2 ps at the fast corner; extracted, our clock report | runs/40 (`34af977`) |
+| core skew, both functional modes | 80 ps | 59.7 ps at the slow corner, 46.1 ps at the fast corner, extracted | runs/40 (`34af977`) |
+| fabric insertion and skew | 350 ps, 80 ps | 155.1 ps, 20.2 ps at the slow corner, extracted | runs/40 (`34af977`) |
+| SRAM clock pins | inside release 1.0's tree window at both corners, on the tree database (the plan) | all 16 inside on the tree database and on the final database, at both corners | runs/40 (`34af977`) |
 | clock ports | a buffer ahead of every register and gate | every clock port drives one SLVT buffer | runs/17 (`14b3ca9`) |
-| clock slew at the registers | 60 ps at the typical corner (sign-off) | 50.21 ps, 0 of 11,399 clock pins over | runs/35 (`cf2273a`) |
-| slew | 320 ps | no pin over at any corner (worst 285.9 ps at the slow corner) | runs/35 (`cf2273a`) |
-| placed instances | about 67,000 at placement, 75,000 after trees and repairs (the corrected plan; first 50,000) | 69,254 at placement with the spares, 74,224 in the final database, plus taps, fill and 14 macros | runs/35 (`cf2273a`) |
-| utilization | 53% at first placement | 53.7% at placement with the spares (release 1.1: 53.0%) | runs/32 (`549c4aa`), built again by runs/35 |
-| SLVT share | at most 28% | 2.64% (1,958 of 74,224 cells) | runs/35 (`cf2273a`) |
-| hits, LLRs per core cycle | at least 32 | 32.00 (2,048 beats in 2,048 cycles) | bench `test=workload`, in sign-off of runs/35 (`cf2273a`) |
-| hit latency, core cycles | at most 7 | 6, from the `dm_` handshake to the decoder taking the beat | bench `test=workload`, in sign-off of runs/35 (`cf2273a`) |
-| global route overflow | 0 | 0 | runs/35 (`cf2273a`) |
-| detailed route violations | 0 | 0 after the detailed route and 0 after the ECO's route | runs/35 (`cf2273a`) |
-| DRC | no class of error beyond a stock block's | 0 judged markers; 176,507 in 18 rules that stock blocks break too (118 of 588 windows) | runs/35 (`cf2273a`) |
-| static IR drop per rail | 3% | 1.39% VDD, 1.34% VSS, worst at clock tree leaves (feed points at 24 and 29 bump sites) | runs/35 (`cf2273a`) |
-| scan chains | 16 | 16, shifted clean by `scripts/scan_shift.sh` on the final database (772 shift cycles) | runs/35 (`cf2273a`) |
-| rate changes | no lost or reordered beat, no pulse under half a `clk_hi` period | 8 changes under load pass on the RTL and on the synthesized and final netlists; shortest pulse 471.0 ps in zero-delay simulation | bench `test=rate`, `tb/rate_probe.sh`, runs/35 (`cf2273a`) |
-| coverage | 90% of lines and of branches | 100% of lines, 99.8% of branches | runs/35 (`cf2273a`) (sign-off) |
-| mutants caught | 26 of 30, 14 of 20 in control logic | 30 of 30, 19 of 20; 108 (the walk owner load) survives in sign-off and is proved equivalent by `tests/walk_owner/prove.sh` | runs/35 (`cf2273a`) (sign-off), runs/05 |
-| power on the hit window (1507 to 3391 ns), typical corner, `fast` | goal 78 mW | release 1.2 66.29 mW (clock tree 8.16, leakage 1.97); release 1.1 65.86 mW; release 1.0 106.48 mW | runs/35 (`cf2273a`); runs/23 (`816dd42`); runs/19 (`6dc88be`) |
-| power on the whole workload run | reported, no limit | release 1.1 63.12 mW; release 1.0 102.50 mW; not measured on release 1.2 | runs/23 (`816dd42`); runs/18 (`6dc88be`) |
-| spare cells | about 2% of the cell area, every logic site within about 15 um of a cluster | 2,033 cells, 256.1 um2 (2.4% of the cell area) in 99 clusters (60 full, 12 mixed, 25 reduced, 2 switch; by domain 91 `core_clk`, 6 `fab_clk`, one on each of `clk_hi` and `clk_lo`); 240 spare flops on the `core_clk` (210) and `fab_clk` (30) trees and 4 on the source clock buffers; worst site 14.07 um from a spare over 1,686,962 sites; utilization at placement 53.7% against 53.0% | runs/35 (`cf2273a`), runs/32 (`549c4aa`) |
-| S5 worst slack at placement | kept from release 1.1 | +0.3 ps in `fast`, +403.0 ps in `powersave`; release 1.1 +0.8 ps and +403.5 ps | runs/32 (`549c4aa`), runs/26 |
-| exact rebuild | a repeat build of the release commit matches the instance digest | `rebuilt` 11 of 11 in the repeat build: digest, LEF, Liberty and SDC views byte for byte equal | runs/36 (`cf2273a`) |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release` on the release build (30 checks pass; lock, frozen, antenna and levels not applicable) and in `make signoff` of the repeat build; `make signoff` of the release build SIGNOFF PASS on its second sign-off step, the first ended by the machine's memory limit | runs/35 (`cf2273a`), runs/36 |
+| clock slew at the registers | 60 ps at the typical corner (sign-off) | 58.13 ps | runs/40 (`34af977`) |
+| slew | 320 ps | no pin over at any corner (worst 284.3 ps at the slow corner) | runs/40 (`34af977`) |
+| placed instances | about 67,000 at placement, 75,000 after trees and repairs (the corrected plan; first 50,000) | 69,800 at placement with the spares, 74,463 in the final database, plus taps, fill and 14 macros | runs/40 (`34af977`) |
+| utilization | 53% at first placement | not read for run 40; 53.7% in release 1.2 | runs/32 (`549c4aa`) |
+| SLVT share | at most 28% | not read for run 40; 2.64% in release 1.2 | runs/35 (`cf2273a`) |
+| hits at sequential offsets, LLRs per core cycle | at least 32 | 32.00 (2,048 beats in 2,048 cycles, nothing else in flight) | bench `test=workload`, in sign-off of runs/40 (`34af977`) |
+| hits at sequential offsets while PREFETCH fills into other sets run, LLRs per core cycle | at least 32 (`bench_fill_hit_llrs_per_cycle`) | 32.00 (1,500 beats in 1,500 cycles while 32 fills run) | bench `test=sched`, in sign-off of runs/40 (`34af977`) |
+| hit latency, core cycles | at most 7 | 6, from the `dm_` handshake to the decoder taking the beat | bench `test=workload`, in sign-off of runs/40 (`34af977`) |
+| global route overflow | 0 | 0 | runs/40 (`34af977`) |
+| detailed route violations | 0 | 0 after the detailed route and 0 after the ECO's route | runs/40 (`34af977`) |
+| DRC | no class of error beyond a stock block's | 0 judged markers; 184,792 in rules that stock blocks break too (118 of 588 windows) | runs/40 (`34af977`) |
+| static IR drop per rail | 3% | 1.21% VDD, 1.32% VSS | runs/40 (`34af977`) |
+| scan chains | 16 | 16, shifted clean by `scripts/scan_shift.sh` on the final database (776 shift cycles) | runs/40 (`34af977`) |
+| rate changes | no lost or reordered beat, no pulse under half a `clk_hi` period | 8 changes under load and the core resets around them pass on the RTL and on the synthesized and final netlists; `tb/rate_probe.sh` on the RTL: shortest pulse 471.0 ps in zero-delay simulation | bench `test=rate`, runs/39, runs/40 (`34af977`) |
+| coverage | 90% of lines and of branches | 100% of lines, 99.8% of branches | runs/40 (`34af977`) (sign-off) |
+| mutants caught | 26 of 30, 14 of 20 in control logic | 30 of 30, 19 of 20; 108 (the walk owner load) survives in sign-off and is proved equivalent by `tests/walk_owner/prove.sh` | runs/40 (`34af977`) (sign-off), runs/05 |
+| power on the hit window (1507 to 3391 ns), typical corner, `fast` | goal 78 mW | 66.49 mW (clock tree 8.24, leakage 1.98); release 1.2 66.29 mW; release 1.0 106.48 mW | runs/40 (`34af977`); runs/35 (`cf2273a`); runs/19 (`6dc88be`) |
+| power on the whole workload run | reported, no limit | release 1.1 63.12 mW; release 1.0 102.50 mW; not measured on releases 1.2 and 1.3 | runs/23 (`816dd42`); runs/18 (`6dc88be`) |
+| spare cells | about 2% of the cell area, every logic site within about 15 um of a cluster | 2,061 spares, worst site 14.07 um from a spare over 1,686,962 sites, all as inserted (133 checks pass) | runs/40 (`34af977`) |
+| exact rebuild | a repeat build of the release commit matches the instance digest | not shown for run 40 (its repeat build was stopped); `rebuilt` 11 of 11 against its own views | runs/40; release 1.2: runs/36 |
+| sign-off | SIGNOFF PASS | **SIGNOFF FAIL on `slack` alone** (28 checks pass; lock, frozen, antenna, levels and record not applicable), SIGNOFF OPEN with `signoff/pending`; `make signoff` not yet run on this layout | runs/40 (`34af977`) |
 
 Figures that involve the SRAM macros rest on their typical-only timing views
 and are estimates.
+
+**The repaired RTL** (commit `62f2129`, runs/39) mends five defects at
+the ports: a beat taken on the edge after a RELEASE is now held back
+(`dm_ready` closes for that edge), beats that start a new line take the tag
+port ahead of the line engine so that sequential hits keep one beat a cycle
+while fills run, `dm_ready` and `sch_ready` fall when `core_rst_n` falls,
+`core_rate` leaves 1 on a `clk_lo` edge in a core reset, and the words of a
+core register access keep no fabric reset. Each defect has a test that
+fails on release 1.2's RTL and passes on the repaired one: four in the
+bench's existing runs and one in `tests/cfg_reset/run.sh`. Run 40 laid it
+out with the flow of release 1.2 and an ECO stage that moves registers far
+from their leaf clock gate, which keeps the plan's 265 ps core tree (257.3
+ps). Sign-off on run 40's final database (`signoff run signoff/hsb.toml
+--record`, which wrote `runs/signoff.csv`) passes every check but `slack`:
+seven `fab_clk` endpoints from `axi_arready` miss setup by up to 2.9 ps at
+the slow corner in `fast` and `powersave`, through a hold buffer and a
+BUFx2 input buffer that the ECO stage's own timing (+2.6 ps) did not
+repair. They stand in `signoff/pending`, so this layout is not released
+and `make signoff` was not run on it.
 
 **Release 1.2** is commit `cf2273a`, tagged `v1.2` locally: spare cells in
 the base layers. It changes nothing that a user of the block sees. About 2%
@@ -119,13 +142,13 @@ of `6dc88be` on the current machine gave its placement figures again
 threads and again at one in run 37 (runs/37); its later stages were not run
 again.
 
-The design is **signed off**: SIGNOFF PASS for `hsb` in `fast`,
+Release 1.2 is **signed off**: SIGNOFF PASS for `hsb` in `fast`,
 `powersave` and `shift` at the slow, typical and fast corners with
-`--release` on release 1.2's build (run 35), with run 32's record in
-`runs/signoff.csv`, which runs 35 and 36 match figure for figure. Our spare
-cell, scan shift, clock, SLVT, four-state, clock switch, rate probe and
-floorplan checks pass and run inside `make signoff`. Nothing is pending in
-`signoff/pending`.
+`--release` on its build (run 35), and our spare cell, scan shift, clock,
+SLVT, four-state, clock switch, rate probe and floorplan checks pass inside
+its `make signoff`. The repaired RTL is **not signed off**: run 40 misses
+setup by 2.9 ps on seven fabric endpoints, listed in `signoff/pending`, and
+`runs/signoff.csv` holds run 40's figures.
 
 Open items and known weaknesses:
 - The plan's split of the core insertion holds in release 1.3 only because
@@ -158,13 +181,13 @@ Open items and known weaknesses:
   run; the other windows were not checked.
 - Equivalence leaves `scan_out` unchecked and rests two compare points on
   random simulation.
-- Sign-off's `clock_skew_ns` (SKEW_NS_PLACEHOLDER) has no limit. It is the
+- Sign-off's `clock_skew_ns` (153.2 ps in run 40) has no limit. It is the
   spread of `scan_clk` over both trees in `shift`, which are not balanced
   against each other (*Issoudun-HSB integration*, Clocks).
 - The integration SDC names a port register's clock pin as
   `-reference_pin`, so it changes whenever the tree changes.
 - The ECO route learns one blocked pin per try (one retry in run 23).
-- The placed cell count (CELLS_PLACEHOLDER) stays well above the
+- The placed cell count (74,463 in run 40, with 2,061 spares) stays well above the
   requirement's estimate of 50,000; nothing was cut or padded to move it.
 - The power figures are sign-off's at the typical corner in `fast`, with the
   activity of the workload run, whose part up to the end of the power
@@ -189,9 +212,9 @@ The hand-off views are built by `make views` from the final database into
 the notch free on every layer, Liberty per mode at the slow and fast
 corners, integration SDC per mode, the final netlist and the SPEF. The
 LEF, the Liberty files and the SDC are also committed under `views/`, where
-sign-off compares them with those just built; those committed now are
-release 1.2's (built by runs 32, 35 and 36), with the instance digest, and
-release 1.1's stand at its commit. *Issoudun-HSB integration* describes them, and *Issoudun-HSB rate
+sign-off compares them with those just built;
+those committed now are run 40's, with its instance digest, and release
+1.2's stand at its commit. *Issoudun-HSB integration* describes them, and *Issoudun-HSB rate
 switch* the rate change sequence.
 
 ## Releases
@@ -201,6 +224,8 @@ switch* the rate change sequence.
 | 1.0 | `6dc88be` | `runs/18-release.rst` (built by run 18, the same build as run 17) | first signed-off release: the full block with its 14 SRAM macros on the L outline, SIGNOFF PASS in all three modes at every corner |
 | 1.1 | `84fa7f4` | `runs/24-release.rst` (built by run 24, the same build as run 23) | power recovery: clock gates on every SRAM macro clock, a trimmed clock tree, power judged on a window of the sustained-hit phase (65.86 mW against 106.48 mW), and the ECO's split of test enable nets near the slew limit |
 | 1.2 | `cf2273a` | `runs/35-release.rst` (built by run 35, repeated by run 36 with the same instance digest) | spare cells for metal-only fixes: 2,033 cells in 99 clusters within 14.07 um of every logic site, on the chains and trees; an instance digest that `rebuilt` compares with every later build; clock nets above the leaves globally routed on M6 and M7; a metal-only route tried (run 34, not released) |
+
+The repaired RTL laid out by run 40 (`34af977`, `runs/40-repairs-build.rst`) is not a release: it misses setup by 2.9 ps on seven fabric endpoints.
 
 ## Layout of the repository
 
