@@ -2,7 +2,7 @@ Issoudun-HSB integration
 ========================
 
 ``hsb`` is a hard block in ASAP7 with 14 SRAM macros on an L-shaped outline
-(74,224 cells in the final database of run 35, 2,033 of them spare cells,
+(74,463 cells in the final database of run 40, 2,061 of them spare cells,
 without taps, fill and the macros). The modem places two
 instances, one in each downlink decode pipeline, next to the dematcher, the
 LDPC decoder and the scheduler of that pipeline. Both instances use the
@@ -24,20 +24,36 @@ put the clock nets above the leaves on M6 and M7. It keeps release 1.1's
 clock gates and tree trim, and its outline, pins, modes, port budgets and
 constraints are still those of release 1.0.
 
-The figures in these notes are release 1.2's. Release 1.2 is commit
-``cf2273a``, built by run 35 (runs/35), ``make signoff THREADS=7
-VIEW_JOBS=3`` from a clean checkout of that commit with an empty build
-folder. ``signoff run signoff/hsb.toml --release`` on the same build passes
-run 35's final database in ``fast``, ``powersave`` and ``shift`` at the
-slow, typical and fast corners. Run 35 repeated run 32, the build from
-which the views under ``views/`` were committed, with the same netlist, the
-SPEF equal but for its date line and 125 of sign-off's 126 figures equal
-(the other a run time), and it built the committed views again byte for
-byte. Run 36 (runs/36) repeated run 35 from another clean checkout of
-``cf2273a`` with the same result. Our own checks ran inside make on both
-builds and gave the same figures. Release 1.1's figures stay in runs/23 and
-at its commit, ``84fa7f4``. Release 1.0's figures are those of run 17
-(runs/17, runs/18).
+The repaired RTL, laid out by run 40, repairs five faults at the ports, each of which fails a bench
+case on release 1.2's RTL in run 39 (runs/39): the order of a beat taken on
+the edge after a RELEASE, sequential hits stalled by the line engine's tag
+accesses, ``dm_ready`` and ``sch_ready`` on the first edge of a core reset,
+``core_rate`` in a core reset during a move to ``clk_lo``, and the words of
+a core register access in a fabric reset. The block is laid out again from
+synthesis with release 1.2's flow, except that the ECO stage also moves
+each register within 5 ps of the plan's 265 ps core tree that lies more
+than 25 um from its leaf clock driver next to that driver. The spare cells,
+clock gates, tree trim and clock layers are those of release 1.2, placed
+again. The outline, pins, modes, port budgets and constraints are still
+those of release 1.0, and the LEF abstract is byte for byte that of
+release 1.2.
+
+The figures in these notes are those of the repaired RTL (run 40). Run 40
+(runs/40) built it with ``make gds views THREADS=7 VIEW_JOBS=3`` in a clean
+worktree with an empty build folder. Its final database comes from the ECO
+stage as committed, which ran again on run 40's routed database after the
+first final database missed the plan's core tree split.
+``signoff run signoff/hsb.toml --record`` on that database ends in
+SIGNOFF FAIL, so the repaired RTL is not signed off and is not a release. Setup fails at the slow
+corner in ``fast`` and ``powersave``, by 2.9 ps on seven ``fab_clk``
+endpoints (see Port budgets), and this miss stands in signoff/pending. The
+other checks, which cover ``fast``, ``powersave`` and ``shift`` at the slow,
+typical and fast corners, passed or had nothing to judge. No ``--release``
+run and no repeat build of run 40 were made. Our clock report, scan
+shift and spare report ran on run 40's final database after the build.
+Release 1.2's figures stay in runs/35 and runs/36 and at its commit,
+``cf2273a``. Release 1.1's figures stay in runs/23 and at its commit,
+``84fa7f4``. Release 1.0's figures are those of run 17 (runs/17, runs/18).
 
 Outline and notch
 -----------------
@@ -74,10 +90,10 @@ The table was read from the clock-tree database of run 13
 terminal's box, layer and edge. Run 14 takes run 13's placement, so the two
 runs share their pins, and the same query on run 14's final database gives
 the same boxes. The floorplan, pin and grid scripts have not changed since
-run 14. Release 1.2's LEF abstract, made from run 35's final database, is
-identical to release 1.1's and release 1.0's, and so to run 14's. We
-compared its pins with this table, and every row's count, layer and span
-agree. Spans give the first and last pin centre along the edge.
+run 14. The LEF abstract of the repaired RTL (run 40) is byte for byte that of
+release 1.2, which is identical to release 1.1's and release 1.0's, and so
+to run 14's. We compared its pins with this table, and every row's count,
+layer and span agree. Spans give the first and last pin centre along the edge.
 
 .. list-table::
    :header-rows: 1
@@ -205,10 +221,10 @@ layers of the block's grid (*Issoudun-HSB plan*, Power grid):
        (``VSS``) beside it
 
 The straps were read from run 13's database. Run 14's final database has the
-same ones, and release 1.2's abstract gives the strap centres, widths and
-extents of the table. The supply ports have their pins on the 13 M9 straps.
-The abstract gives the M8 straps as pin shapes of the same ports as well
-(see Hand-off views).
+same ones, and the abstract of run 40, unchanged from release 1.2,
+gives the strap centres, widths and extents of the table. The supply ports
+have their pins on the 13 M9 straps. The abstract gives the M8 straps as
+pin shapes of the same ports as well (see Hand-off views).
 
 The grid is fed at bump sites spaced 40 um along each M9 strap, starting
 20 um above the core's lower edge. Each rail thus has a site every 40 um in
@@ -227,9 +243,9 @@ VSS    171.08, 211.08, 251.08          21.08, 61.08, 101.08            9
 ====== =============================== =============================== =====
 
 The limit on static IR drop is 3% per rail (21 mV at the typical 0.7 V).
-Sign-off measured run 35 on the current grid (each layer joined to the
+Sign-off measured run 40 on the current grid (each layer joined to the
 next, M7 straps, macro grids), fed at the 24 ``VDD`` and 29 ``VSS`` sites
-above, with the block at 66.3 mW, its power in ``fast`` at the typical
+above, with the block at 66.5 mW, its power in ``fast`` at the typical
 corner on the hit window of the workload run (1507 to 3391 ns). The SRAM
 macros' power is only what their Liberty and the specification's figures
 per macro state, so the drop is an estimate:
@@ -242,22 +258,24 @@ per macro state, so the drop is an estimate:
      - worst pin
      - location (um)
    * - ``VDD``
-     - 1.39% (9.8 mV)
-     - core clock leaf ``core_clk_trunk_leaf_157``
-     - (64.962, 123.390)
+     - 1.21% (8.5 mV)
+     - input buffer ``input17959`` of ``dm_llr[14]``
+     - (3.051, 87.210)
    * - ``VSS``
-     - 1.34% (9.4 mV)
-     - core clock leaf ``core_clk_trunk_leaf_69``
-     - (59.238, 64.800)
+     - 1.32% (9.2 mV)
+     - core clock branch ``core_clk_trunk_branch3_0``
+     - (48.438, 58.320)
 
 .. figure:: images/hsb_ir_drop.png
 
    Static IR drop in run 35 (release 1.2), drawn by ``scripts/ir_map.py``
    from the pin voltages of that build's ``--release`` sign-off run, with
-   one labelled panel per rail. The colour scale is in mV with the percent
-   of the 0.7 V supply beside it, and it ends at the 3% limit. Squares mark
-   the feed points on M9 and a circle the worst pin of each rail. Grey
-   marks areas without cell pins (the macros and their channels).
+   one labelled panel per rail. The picture has not been drawn again for
+   run 40, so its worst pins are run 35's, and the table above gives
+   run 40's. The colour scale is in mV with the percent of the 0.7 V supply
+   beside it, and it ends at the 3% limit. Squares mark the feed points on
+   M9 and a circle the worst pin of each rail. Grey marks areas without
+   cell pins (the macros and their channels).
 
 The block's drop is counted from the bump sites as ideal sources. The drop
 in the chip's bumps, package and any chip grid up to these sites adds to it,
@@ -279,7 +297,7 @@ port             source                   frequency  period      drives
 dematcher, decoder and scheduler of the same pipeline share the two PLLs
 with the block and run on the block's rate (see Rate handshake).
 
-In run 35 each of ``clk_hi``, ``clk_lo`` and ``fab_clk`` drives one SLVT
+In run 40 each of ``clk_hi``, ``clk_lo`` and ``fab_clk`` drives one SLVT
 buffer at its pin, and ``scan_clk`` drives an SLVT input buffer. Behind them
 the clock switch gates each of ``clk_hi`` and ``clk_lo`` with a clock gate
 cell and joins the two gated legs in a clock mux whose select moves only while
@@ -296,7 +314,7 @@ domain in both functional modes: insertion 350 ps and skew 80 ps. The plan
 splits the insertion as 85 ps before the root and 265 ps in the tree
 (*Issoudun-HSB plan*, Clock trees).
 
-Our clock report (``scripts/clock_report.tcl``) gives for run 35's final
+Our clock report (``scripts/clock_report.tcl``) gives for run 40's final
 database with its extracted parasitics:
 
 .. list-table::
@@ -310,76 +328,77 @@ database with its extracted parasitics:
      - skew (ps)
    * - core, ``fast``
      - slow
-     - 80.4
-     - 190.2 to 262.3
-     - 342.8
-     - 72.1
+     - 80.9
+     - 197.6 to 257.3
+     - 338.2
+     - 59.7
    * - core, ``powersave``
      - slow
-     - 81.8
-     - 190.2 to 262.3
-     - 344.1
-     - 72.1
+     - 79.3
+     - 197.6 to 257.3
+     - 336.6
+     - 59.7
    * - core, ``fast``
      - fast
-     - 49.6
-     - 130.9 to 193.1
-     - 242.7
-     - 62.2
+     - 49.3
+     - 138.1 to 184.2
+     - 233.5
+     - 46.1
    * - core, ``powersave``
      - fast
-     - 49.6
-     - 130.9 to 193.1
-     - 242.8
-     - 62.2
+     - 48.1
+     - 138.1 to 184.2
+     - 232.2
+     - 46.1
    * - fabric, both modes
      - slow
-     - 41.5
-     - 93.2 to 111.9
-     - 153.4
-     - 18.7
+     - 41.3
+     - 93.6 to 113.8
+     - 155.1
+     - 20.2
    * - fabric, both modes
      - fast
-     - 25.5
-     - 62.8 to 80.2
-     - 105.7
-     - 17.3
+     - 25.4
+     - 62.5 to 81.7
+     - 107.1
+     - 19.3
 
 Both domains meet the limits at both corners in both functional modes. At
 the slow corner the latest core registers sit in the output queue. Clock
 gates are cloned at 8 registers, and a core leaf drives at most 14
 registers, with up to three spare flops beside them. The tree trim then
 downsized the leaves and first-level branches whose sinks are early, and
-left the trunk as it was. In run 35's final database the core tree has a
-BUFx12f root, 123 first-level branches (110 BUFx12f, 2 BUFx16f and 11
-BUFx24) and 316 leaves (309 BUFx8, 2 BUFx10, 1 BUFx12f and 4 BUFx16f). The
-fabric tree has a BUFx24 root, 5 BUFx24 branches and 35 BUFx12 leaves. In
-run 35 sign-off's clock slew at the typical corner is 50.21 ps against the
-limit of 60 ps, with none of the 11,399 register clock pins over. Release
-1.1 (run 23) read 325.1 and 326.8 ps insertion and 47.7 ps skew at the
-slow corner and 46.69 ps clock slew. Release 1.0 (run 17), with BUFx16f
-leaves throughout, read 343.4 ps insertion and 67.8 ps skew at the slow
-corner and 51.39 ps clock slew.
+left the trunk as it was. In run 40's final database the core tree has a
+BUFx12f root, 123 first-level branches (106 BUFx12f, 3 BUFx16f and 14
+BUFx24) and 316 leaves (315 BUFx8 and 1 BUFx16f). The fabric tree has a
+BUFx24 root, 5 BUFx24 branches and 35 BUFx12 leaves. In run 40 sign-off's
+clock slew at the typical corner is 58.13 ps against the limit of 60 ps,
+at ``u_bank_ctrl.u_out_queue.g_entry[6].beat[31]``, with none of the 11,408
+register clock pins over. Release 1.2 (run 35) read 342.8 and 344.1 ps
+insertion and 72.1 ps skew at the slow corner and 50.21 ps clock slew.
+Release 1.1 (run 23) read 325.1 and 326.8 ps insertion and 47.7 ps skew at
+the slow corner and 46.69 ps clock slew. Release 1.0 (run 17), with
+BUFx16f leaves throughout, read 343.4 ps insertion and 67.8 ps skew at the
+slow corner and 51.39 ps clock slew.
 
 Each SRAM clock pin is fed by its own clock gate, an ICGx8DC at the pin,
 where release 1.0 had a BUFx16f leaf. There is one gate per data bank and
 per tag array way, and one on each side of each FIFO, 16 in all. The fill
 FIFO's write side and the writeback FIFO's read side are on the fabric
-tree, and the other 14 gates on the core tree. In run 35 the 14 core SRAM
-pins arrive between 276.8 and 310.4 ps and the two fabric ones at 145.2 and
-147.4 ps (``fast``, slow corner), inside their trees' register windows
-(270.7 to 342.8 ps and 134.7 to 153.4 ps).
+tree, and the other 14 gates on the core tree. In run 40 the 14 core SRAM
+pins arrive between 283.7 and 321.7 ps and the two fabric ones at 143.9 and
+146.4 ps (``fast``, slow corner), inside their trees' register windows
+(278.5 to 338.2 ps and 134.9 to 155.1 ps).
 
 The plan asks for every SRAM clock pin inside release 1.0's tree window at
-both corners on the tree database, and in run 35 all 16 are inside there.
-On the final database with extracted parasitics the four tag array ways
-are not: they arrive up to 1.0 ps early of the window at the slow corner
-(276.8 ps against 277.8 ps in ``fast``) and up to 2.9 ps early at the
-fast corner (183.8 ps against 186.7 ps). The data banks and FIFOs are
-inside the window there. In release 1.1 (run 23) the 14 core SRAM pins
+both corners on the tree database, and in run 40 all 16 are inside there.
+They are also inside it on the final database with extracted parasitics,
+at both corners and in both functional modes. The tag array ways come
+nearest to its early edge, with way 2 at 187.0 ps against 186.7 ps in
+``powersave`` at the fast corner and at 283.7 ps against 277.8 ps in
+``fast`` at the slow corner. In release 1.1 (run 23) the 14 core SRAM pins
 arrived between 282.5 and 313.2 ps in ``fast`` at the slow corner, inside
-the window. Sign-off's setup and hold pass on the paths through the tag
-ways, as estimates on the macros' typical-only timing views.
+the window.
 
 What the chip integrator needs to know about these gates:
 
@@ -392,7 +411,7 @@ What the chip integrator needs to know about these gates:
 The clock report covers the functional modes only. For the port budgets,
 sign-off measures the mean clock arrival at the port registers of each
 clock and the largest distance of a port register from that mean (port
-skew). In run 35:
+skew). In run 40:
 
 .. list-table::
    :header-rows: 1
@@ -405,42 +424,42 @@ skew). In run 35:
      - port skew, worst corner (limit, ps)
    * - ``core_clk`` from ``clk_hi``
      - ``fast``
-     - 272.0
-     - 216.2
-     - 186.8
-     - 40.9 (47.1)
+     - 281.7
+     - 224.2
+     - 193.7
+     - 29.1 (47.1)
    * - ``core_clk`` from ``clk_lo``
      - ``powersave``
-     - 273.4
-     - 216.9
-     - 187.0
-     - 40.9 (67.8)
+     - 280.3
+     - 223.1
+     - 192.7
+     - 29.1 (67.8)
    * - ``fab_clk``
      - ``fast``, ``powersave``
-     - 134.8
-     - 106.7
-     - 91.8
-     - 10.0 (62.5)
+     - 135.3
+     - 107.1
+     - 92.1
+     - 10.2 (62.5)
    * - ``scan_clk``
      - ``shift``
-     - 235.0
-     - 187.3
-     - 162.2
-     - 105.3 (500)
+     - 239.6
+     - 192.0
+     - 166.9
+     - 113.2 (500)
 
-Sign-off also records a figure ``clock_skew_ns``, 158.3 ps in run 35, for
+Sign-off also records a figure ``clock_skew_ns``, 153.2 ps in run 40, for
 which the specification sets no limit. It equals the spread of the
 ``scan_clk`` arrivals in ``shift`` at the slow corner over both trees at
 once, which we read from the clock arrivals in that sign-off run's own
-timing table (the 11,384 register clock pins that ``scan_clk`` reaches, of
-its 11,399 with the spare flops): from 129.7 ps at the earliest fabric
-register to 288.0 ps at the latest core register. Taken apart, the 717
-fabric registers spread 17.1 ps (129.7 to 146.9 ps) and the 10,667 core
-registers 67.2 ps (220.8 to 288.0 ps). In ``shift`` the core tree carries
+timing table (the 11,393 register clock pins that ``scan_clk`` reaches, of
+its 11,408 with the spare flops): from 126.4 ps at the earliest fabric
+register to 279.5 ps at the latest core register. Taken apart, the 720
+fabric registers spread 18.5 ps (126.4 to 144.9 ps) and the 10,673 core
+registers 55.7 ps (223.8 to 279.5 ps). In ``shift`` the core tree carries
 ``scan_clk`` through the switch's test mux, the fabric tree through its
 own, and the two are not balanced against each other. Sign-off's hold in
-``shift`` is +3.2 ps at the fast corner and +19.3 ps at the slow one
-(run 35).
+``shift`` is +4.1 ps at the fast corner and +18.6 ps at the slow one
+(run 40).
 
 What the chip has to balance:
 
@@ -451,7 +470,7 @@ What the chip has to balance:
   block's mean arrival. Any remaining offset comes out of the neighbour's
   share of the cycle.
 * This holds for both sources and at every corner, since the core's mean
-  arrival falls by about 86 ps from the slow corner to the fast one. The
+  arrival falls by about 88 ps from the slow corner to the fast one. The
   two legs of the switch differ by less than 2 ps.
 * ``fab_clk`` is balanced in the same way against the AXI4 and AHB-Lite
   partners, with the fabric's mean arrival.
@@ -461,9 +480,9 @@ What the chip has to balance:
 * For the chip's tree, each clock pin of ``hsb`` stands for a sink whose
   latency is the block's mean arrival at its port registers. The insertion
   delay of our clock report bounds the latest register inside the block.
-* These figures are run 35's, the database that sign-off passes. A later
-  run that changes the tree changes them, and the chip's balance has to be
-  taken again from it.
+* These figures are run 40's, from the final database of the repaired RTL. A
+  later run that changes the tree changes them, and the chip's balance has
+  to be taken again from it.
 
 Resets
 ------
@@ -479,7 +498,7 @@ port            domain   synchronizer               its clock                rel
 
 Both resets are active low and are asserted asynchronously at their
 synchronizer. These six flops are the only asynchronously reset flops in
-use, and they are not on the scan chains. The 72 spare flops with an
+use, and they are not on the scan chains. The 73 spare flops with an
 asynchronous reset have their reset and set tied inactive. All other
 registers take the synchronized reset synchronously. In the constraints
 each reset port is bounded to 500 ps to its synchronizer, with no hold
@@ -637,48 +656,53 @@ In ``shift`` the sign-off configuration asks for at least 376 ps on each
 port, and the constraints keep each interface's ``fast`` budget. The chain
 ports there get 3000 ps at each end, 30% of the ``scan_clk`` period.
 
-Every output is driven by a register next to its pin, and every input is
+Every output is driven by a register next to its pin, except ``dm_ready``
+and ``sch_ready``, which leave their register through a gate with the core
+reset synchronizer (*Issoudun-HSB interface*, Resets). Every input is
 captured next to its pin, except the ready inputs of outgoing channels
 (``dec_ready``, ``axi_awready``, ``axi_wready``, ``axi_arready``) and
 ``ahb_hready``. These load their output register directly and have about
-490 ps inside the block in ``fast``. No input reaches an output.
+490 ps inside the block in ``fast``. Apart from ``core_rst_n`` through that
+synchronizer, no input reaches an output.
 
-With these budgets and extracted parasitics, run 35's worst setup slack in
-``fast`` is +0.7 ps at the slow corner, inside the block
-(``u_bank_ctrl.g_buffer[0].valid[1]`` to ``wd_in[60]`` of data bank 0, an
-estimate on the macro's typical-only timing view). In ``powersave`` it
-is +26.8 ps (``axi_arready`` to ``u_cmd_fifo.rd_data[19]``). The worst
-hold slack is +3.2 ps at the fast corner in all three modes
-(``u_bank_ctrl.s4_llr[156]`` to ``u_bank_ctrl.s5_llr[156]``).
+With these budgets and extracted parasitics, run 40's worst setup slack in
+``fast`` and in ``powersave`` is -2.9 ps at the slow corner, from
+``axi_arready`` to ``u_cmd_fifo.rd_data[1]``. Seven ``rd_data`` bits of
+that two-clock FIFO miss, by 11.4 ps in all, and this is the setup failure
+of sign-off on run 40. Inside the core the worst setup slack in ``fast``
+is +8.6 ps at the slow corner (``u_bank_ctrl.s7_bank[0]`` to ``wd_in[114]``
+of data bank 6, an estimate on the macro's typical-only timing view). The
+worst hold slack is +4.1 ps at the fast corner in all three modes
+(``spare_c036_scan0`` to the scan input of ``u_front.in_beat[103]``).
 
 Scan
 ----
 
 The block has 16 scan chains, each from ``scan_in[i]`` to ``scan_out[i]``.
 Core and fabric flops are on separate chains, and no chain crosses trees.
-The lengths below were traced by ``scripts/scan_shift.sh`` in run 35's
+The lengths below were traced by ``scripts/scan_shift.sh`` in run 40's
 final database, walking each chain from its input, and they agree with the
 lengths logged when the chains were stitched:
 
 ======================== ======= ==================
 chains                   tree    registers each
 ======================== ======= ==================
-0, 1, 3, 5, 7, 9, 11, 13 core    707
-2, 4, 6, 8, 10, 12, 14   core    706
-15                       fabric  708
+0 to 5, 7 to 9, 11 to 13 core    707
+6, 10, 14                core    706
+15                       fabric  712
 ======================== ======= ==================
 
-That is 11,306 scan flops, 168 of them spares. The chains are stitched by
+That is 11,314 scan flops, 174 of them spares. The chains are stitched by
 placement and ordered again leaf by leaf once the tree is built. The scan
 flop has only an inverted output, and the data inverts at each hop. The
 reset synchronizers, the flops of the clock switch's legs and the spare
-flops kept for such stages (72 with an asynchronous reset and four on the
-source clocks) are not scanned, 93 flops in all.
+flops kept for such stages (73 with an asynchronous reset and four on the
+source clocks) are not scanned, 94 flops in all.
 
 * ``test_mode`` and ``scan_en`` are 0 in function and 1 in ``shift``. In
   ``shift``, ``scan_clk`` at 100 MHz is the only clock on both trees.
-* The shift simulation moves data through all 16 chains clean in 772 shift
-  cycles on run 35's final database.
+* The shift simulation moves data through all 16 chains clean in 776 shift
+  cycles on run 40's final database.
 
 Spare cells
 -----------
@@ -690,8 +714,8 @@ cells and every output open, so they change no port, arc or constraint of
 the views. A chip-level tool must keep them: they are ``dont_touch`` but
 for the flops, whose clock pins sit on the block's trees.
 
-* The spare scan flops are on the 16 chains, which then hold 706 to 708
-  flops each (run 32), and never end one.
+* The spare scan flops are on the 16 chains, which then hold 706 to 712
+  flops each (run 40), and never end one.
 * Each source clock's port buffer also drives two spare flops beside the
   switch, and the core insertion includes their load.
 * ``views/hsb_instances.txt`` holds the count and checksum of every kind of
@@ -706,11 +730,11 @@ Hand-off views
 ``build/hsb/views/``, and ``make signoff`` builds them as well. The LEF
 abstract, the six Liberty files and the three SDC files are also committed
 under ``views/`` (``make copy-views``), where sign-off compares them with
-those just built. The committed copies were made from run 32's final
-database (commit ``d3a0c4f``) and are identical to those its build made.
-Run 35's build of release 1.2 made all ten and the instance digest byte
-for byte equal to the committed copies, and its sign-off found them equal,
-as did run 36's. The views describe one instance and serve both.
+those just built. The committed copies were made from run 40's final
+database. Its LEF abstract is byte for byte release 1.2's, while the
+Liberty and SDC files and the instance digest are new with the layout.
+Sign-off on run 40 found all ten and the instance digest equal to those
+that the build made. The views describe one instance and serve both.
 
 .. list-table::
    :header-rows: 1
