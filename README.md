@@ -250,7 +250,7 @@ Verilator, Icarus Verilog, KLayout, and `rumur` for the models.
 
 | command | what it does |
 |---|---|
-| `make test` | the CI run: sign-off of lock, design, bench, mutants and coverage; the flow through placement; the early sign-off on the placed database; the floorplan check; the spare-cell report on the placed database and its fault |
+| `make test` | the CI run: sign-off of lock, design, bench, mutants and coverage; our own RTL checks (clock switch, register access crossing, four-state, walk owner proof, rate probe, power window), each also on a bad input; the flow through placement; the early sign-off on the placed database; the floorplan check; the spare-cell report on the placed database and its fault |
 | `make signoff` | the flow from a clean checkout to GDS, `signoff run signoff/hsb.toml`, and our own scan, clock, SLVT, four-state, clock switch, rate probe and floorplan checks on the final database |
 | `make place` | synthesis, floorplan, power grid, scan, placement into `build/hsb/` |
 | `make cts`, `make route` | clock trees with repairs by mode, global and detailed routing |
