@@ -244,6 +244,16 @@ proc move_late_registers {} {
   puts "tree leaf registers moved: $moved"
 }
 
+# SETUP MARGIN
+# The nets that the repairs touch are routed again after the last mode, and
+# this session times them on the parasitics of their old wires, or on their
+# pins' load alone. In run 40 the repair left the port path from axi_arready
+# at +2.6 ps by a change of threshold flavor on its input buffer; routed
+# again, the wire from the hold buffer at the port to that input buffer
+# grew from 20.3 to 21.4 fF and the path read -2.5 ps on the final
+# extraction. Setup is therefore repaired to a margin of twice that change.
+set setup_margin_ps 10
+
 global_route -start_incremental
 if {$mode eq "fast"} {
   move_late_registers
@@ -251,7 +261,7 @@ if {$mode eq "fast"} {
   repair_design -slew_margin 10 -cap_margin 10
   split_test_enable_nets 10 24 BUFx8_ASAP7_75t_L
   read_sdc $::env(PROJECT_ROOT)/constraints/hsb_$mode.sdc
-  repair_timing -setup -repair_tns 100 -skip_buffer_removal
+  repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -skip_buffer_removal
 }
 repair_timing -hold -hold_margin 3
 
