@@ -8,11 +8,11 @@ hsb,core_area_um2,55316.9
 hsb,die_area_um2,56346.3
 hsb,excepted_endpoints,688
 hsb,exceptions,38
-hsb,hold_slack_ns,0.004054
+hsb,hold_slack_ns,0.00406
 hsb,max_delays_ns,4.04751
 hsb,period_ns,0.941177
-hsb,power_mw,66.4866
-hsb,setup_slack_ns,-0.002897
+hsb,power_mw,66.4867
+hsb,setup_slack_ns,0.011029
 hsb,synth_cells,67721
 hsb,timed_endpoints,75447
-hsb,wire_length_um,855628
+hsb,wire_length_um,855589
