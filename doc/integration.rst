@@ -2,7 +2,7 @@ Issoudun-HSB integration
 ========================
 
 ``hsb`` is a hard block in ASAP7 with 14 SRAM macros on an L-shaped outline
-(74,463 cells in the final database of run 40, 2,061 of them spare cells,
+(74,463 cells in the final database of release 1.3, run 41, 2,061 of them spare cells,
 without taps, fill and the macros). The modem places two
 instances, one in each downlink decode pipeline, next to the dematcher, the
 LDPC decoder and the scheduler of that pipeline. Both instances use the
@@ -24,33 +24,34 @@ put the clock nets above the leaves on M6 and M7. It keeps release 1.1's
 clock gates and tree trim, and its outline, pins, modes, port budgets and
 constraints are still those of release 1.0.
 
-The repaired RTL, laid out by run 40, repairs five faults at the ports, each of which fails a bench
+Release 1.3 repairs five faults at the ports, each of which fails a bench
 case on release 1.2's RTL in run 39 (runs/39): the order of a beat taken on
 the edge after a RELEASE, sequential hits stalled by the line engine's tag
 accesses, ``dm_ready`` and ``sch_ready`` on the first edge of a core reset,
 ``core_rate`` in a core reset during a move to ``clk_lo``, and the words of
 a core register access in a fabric reset. The block is laid out again from
-synthesis with release 1.2's flow, except that the ECO stage also moves
-each register within 5 ps of the plan's 265 ps core tree that lies more
-than 25 um from its leaf clock driver next to that driver. The spare cells,
-clock gates, tree trim and clock layers are those of release 1.2, placed
-again. The outline, pins, modes, port budgets and constraints are still
-those of release 1.0, and the LEF abstract is byte for byte that of
-release 1.2.
+synthesis with release 1.2's flow, except for the ECO stage. It moves each
+register within 5 ps of the plan's 265 ps core tree that lies more than
+25 um from its leaf clock driver next to that driver, and it repairs setup
+to a margin of 10 ps, since the nets that it touches are routed again after
+its repairs. The spare cells, clock gates, tree trim and clock layers are
+those of release 1.2, placed again. The outline, pins, modes, port budgets
+and constraints are still those of release 1.0, and the LEF abstract is
+byte for byte that of release 1.2.
 
-The figures in these notes are those of the repaired RTL (run 40). Run 40
-(runs/40) built it with ``make gds views THREADS=7 VIEW_JOBS=3`` in a clean
-worktree with an empty build folder. Its final database comes from the ECO
-stage as committed, which ran again on run 40's routed database after the
-first final database missed the plan's core tree split.
-``signoff run signoff/hsb.toml --record`` on that database ends in
-SIGNOFF FAIL, so the repaired RTL is not signed off and is not a release. Setup fails at the slow
-corner in ``fast`` and ``powersave``, by 2.9 ps on seven ``fab_clk``
-endpoints (see Port budgets), and this miss stands in signoff/pending. The
-other checks, which cover ``fast``, ``powersave`` and ``shift`` at the slow,
-typical and fast corners, passed or had nothing to judge. No ``--release``
-run and no repeat build of run 40 were made. Our clock report, scan
-shift and spare report ran on run 40's final database after the build.
+The figures in these notes are those of release 1.3, run 41 (runs/41),
+unless a run is named. Run 40 (runs/40) built the repaired RTL with ``make
+gds views THREADS=7 VIEW_JOBS=3`` in a clean worktree with an empty build
+folder, through detailed routing and an ECO stage without the setup margin.
+Its sign-off failed setup by 2.9 ps on seven ``fab_clk`` endpoints. Run 41
+took run 40's routed database through the ECO stage with the margin, and
+``signoff run signoff/hsb.toml --record`` on its final database gave
+SIGNOFF PASS, covering ``fast``, ``powersave`` and ``shift`` at the slow,
+typical and fast corners. Run 42 (runs/42) built the same flow inputs a
+second time: its final DEF and netlist are byte for byte run 41's, and
+``make signoff`` on it gave SIGNOFF PASS with the views, instance digest
+and sign-off figures of run 41. Our clock report, scan shift and spare
+report passed in that ``make signoff``.
 Release 1.2's figures stay in runs/35 and runs/36 and at its commit,
 ``cf2273a``. Release 1.1's figures stay in runs/23 and at its commit,
 ``84fa7f4``. Release 1.0's figures are those of run 17 (runs/17, runs/18).
@@ -90,7 +91,7 @@ The table was read from the clock-tree database of run 13
 terminal's box, layer and edge. Run 14 takes run 13's placement, so the two
 runs share their pins, and the same query on run 14's final database gives
 the same boxes. The floorplan, pin and grid scripts have not changed since
-run 14. The LEF abstract of the repaired RTL (run 40) is byte for byte that of
+run 14. The LEF abstract of release 1.3 (run 41) is byte for byte that of
 release 1.2, which is identical to release 1.1's and release 1.0's, and so
 to run 14's. We compared its pins with this table, and every row's count,
 layer and span agree. Spans give the first and last pin centre along the edge.
@@ -221,7 +222,7 @@ layers of the block's grid (*Issoudun-HSB plan*, Power grid):
        (``VSS``) beside it
 
 The straps were read from run 13's database. Run 14's final database has the
-same ones, and the abstract of run 40, unchanged from release 1.2,
+same ones, and the abstract of run 41, unchanged from release 1.2,
 gives the strap centres, widths and extents of the table. The supply ports
 have their pins on the 13 M9 straps. The abstract gives the M8 straps as
 pin shapes of the same ports as well (see Hand-off views).
@@ -243,7 +244,7 @@ VSS    171.08, 211.08, 251.08          21.08, 61.08, 101.08            9
 ====== =============================== =============================== =====
 
 The limit on static IR drop is 3% per rail (21 mV at the typical 0.7 V).
-Sign-off measured run 40 on the current grid (each layer joined to the
+Sign-off measured run 41 on the current grid (each layer joined to the
 next, M7 straps, macro grids), fed at the 24 ``VDD`` and 29 ``VSS`` sites
 above, with the block at 66.5 mW, its power in ``fast`` at the typical
 corner on the hit window of the workload run (1507 to 3391 ns). The SRAM
@@ -271,8 +272,8 @@ per macro state, so the drop is an estimate:
    Static IR drop in run 35 (release 1.2), drawn by ``scripts/ir_map.py``
    from the pin voltages of that build's ``--release`` sign-off run, with
    one labelled panel per rail. The picture has not been drawn again for
-   run 40, so its worst pins are run 35's, and the table above gives
-   run 40's. The colour scale is in mV with the percent of the 0.7 V supply
+   release 1.3, so its worst pins are run 35's, and the table above gives
+   run 41's. The colour scale is in mV with the percent of the 0.7 V supply
    beside it, and it ends at the 3% limit. Squares mark the feed points on
    M9 and a circle the worst pin of each rail. Grey marks areas without
    cell pins (the macros and their channels).
@@ -297,7 +298,7 @@ port             source                   frequency  period      drives
 dematcher, decoder and scheduler of the same pipeline share the two PLLs
 with the block and run on the block's rate (see Rate handshake).
 
-In run 40 each of ``clk_hi``, ``clk_lo`` and ``fab_clk`` drives one SLVT
+In run 41 each of ``clk_hi``, ``clk_lo`` and ``fab_clk`` drives one SLVT
 buffer at its pin, and ``scan_clk`` drives an SLVT input buffer. Behind them
 the clock switch gates each of ``clk_hi`` and ``clk_lo`` with a clock gate
 cell and joins the two gated legs in a clock mux whose select moves only while
@@ -314,8 +315,8 @@ domain in both functional modes: insertion 350 ps and skew 80 ps. The plan
 splits the insertion as 85 ps before the root and 265 ps in the tree
 (*Issoudun-HSB plan*, Clock trees).
 
-Our clock report (``scripts/clock_report.tcl``) gives for run 40's final
-database with its extracted parasitics:
+Our clock report (``scripts/clock_report.tcl``) gives for run 41's final
+database with its extracted parasitics (the core figures equal run 40's):
 
 .. list-table::
    :header-rows: 1
@@ -348,30 +349,30 @@ database with its extracted parasitics:
      - fast
      - 48.1
      - 138.1 to 184.2
-     - 232.2
+     - 232.3
      - 46.1
    * - fabric, both modes
      - slow
      - 41.3
-     - 93.6 to 113.8
-     - 155.1
-     - 20.2
+     - 93.6 to 113.7
+     - 155.0
+     - 20.1
    * - fabric, both modes
      - fast
      - 25.4
-     - 62.5 to 81.7
+     - 62.5 to 81.6
      - 107.1
-     - 19.3
+     - 19.2
 
 Both domains meet the limits at both corners in both functional modes. At
 the slow corner the latest core registers sit in the output queue. Clock
 gates are cloned at 8 registers, and a core leaf drives at most 14
 registers, with up to three spare flops beside them. The tree trim then
 downsized the leaves and first-level branches whose sinks are early, and
-left the trunk as it was. In run 40's final database the core tree has a
+left the trunk as it was. In run 41's final database the core tree has a
 BUFx12f root, 123 first-level branches (106 BUFx12f, 3 BUFx16f and 14
 BUFx24) and 316 leaves (315 BUFx8 and 1 BUFx16f). The fabric tree has a
-BUFx24 root, 5 BUFx24 branches and 35 BUFx12 leaves. In run 40 sign-off's
+BUFx24 root, 5 BUFx24 branches and 35 BUFx12 leaves. In run 41 sign-off's
 clock slew at the typical corner is 58.13 ps against the limit of 60 ps,
 at ``u_bank_ctrl.u_out_queue.g_entry[6].beat[31]``, with none of the 11,408
 register clock pins over. Release 1.2 (run 35) read 342.8 and 344.1 ps
@@ -385,14 +386,14 @@ Each SRAM clock pin is fed by its own clock gate, an ICGx8DC at the pin,
 where release 1.0 had a BUFx16f leaf. There is one gate per data bank and
 per tag array way, and one on each side of each FIFO, 16 in all. The fill
 FIFO's write side and the writeback FIFO's read side are on the fabric
-tree, and the other 14 gates on the core tree. In run 40 the 14 core SRAM
+tree, and the other 14 gates on the core tree. In run 41 the 14 core SRAM
 pins arrive between 283.7 and 321.7 ps and the two fabric ones at 143.9 and
 146.4 ps (``fast``, slow corner), inside their trees' register windows
-(278.5 to 338.2 ps and 134.9 to 155.1 ps).
+(278.5 to 338.2 ps and 134.9 to 155.0 ps).
 
 The plan asks for every SRAM clock pin inside release 1.0's tree window at
 both corners on the tree database, and in run 40 all 16 are inside there.
-They are also inside it on the final database with extracted parasitics,
+They are also inside it on run 41's final database with extracted parasitics,
 at both corners and in both functional modes. The tag array ways come
 nearest to its early edge, with way 2 at 187.0 ps against 186.7 ps in
 ``powersave`` at the fast corner and at 283.7 ps against 277.8 ps in
@@ -411,7 +412,7 @@ What the chip integrator needs to know about these gates:
 The clock report covers the functional modes only. For the port budgets,
 sign-off measures the mean clock arrival at the port registers of each
 clock and the largest distance of a port register from that mean (port
-skew). In run 40:
+skew). In run 41, as in run 40:
 
 .. list-table::
    :header-rows: 1
@@ -447,11 +448,11 @@ skew). In run 40:
      - 166.9
      - 113.2 (500)
 
-Sign-off also records a figure ``clock_skew_ns``, 153.2 ps in run 40, for
-which the specification sets no limit. It equals the spread of the
+Sign-off also records a figure ``clock_skew_ns``, 153.2 ps in runs 40 and
+41, for which the specification sets no limit. It equals the spread of the
 ``scan_clk`` arrivals in ``shift`` at the slow corner over both trees at
-once, which we read from the clock arrivals in that sign-off run's own
-timing table (the 11,393 register clock pins that ``scan_clk`` reaches, of
+once, which we read from the clock arrivals in run 40's sign-off timing
+table (the 11,393 register clock pins that ``scan_clk`` reaches, of
 its 11,408 with the spare flops): from 126.4 ps at the earliest fabric
 register to 279.5 ps at the latest core register. Taken apart, the 720
 fabric registers spread 18.5 ps (126.4 to 144.9 ps) and the 10,673 core
@@ -459,7 +460,7 @@ registers 55.7 ps (223.8 to 279.5 ps). In ``shift`` the core tree carries
 ``scan_clk`` through the switch's test mux, the fabric tree through its
 own, and the two are not balanced against each other. Sign-off's hold in
 ``shift`` is +4.1 ps at the fast corner and +18.6 ps at the slow one
-(run 40).
+(run 41).
 
 What the chip has to balance:
 
@@ -480,7 +481,7 @@ What the chip has to balance:
 * For the chip's tree, each clock pin of ``hsb`` stands for a sink whose
   latency is the block's mean arrival at its port registers. The insertion
   delay of our clock report bounds the latest register inside the block.
-* These figures are run 40's, from the final database of the repaired RTL. A
+* These figures are run 41's, from the final database of release 1.3. A
   later run that changes the tree changes them, and the chip's balance has
   to be taken again from it.
 
@@ -665,22 +666,23 @@ captured next to its pin, except the ready inputs of outgoing channels
 490 ps inside the block in ``fast``. Apart from ``core_rst_n`` through that
 synchronizer, no input reaches an output.
 
-With these budgets and extracted parasitics, run 40's worst setup slack in
-``fast`` and in ``powersave`` is -2.9 ps at the slow corner, from
-``axi_arready`` to ``u_cmd_fifo.rd_data[1]``. Seven ``rd_data`` bits of
-that two-clock FIFO miss, by 11.4 ps in all, and this is the setup failure
-of sign-off on run 40. Inside the core the worst setup slack in ``fast``
-is +8.6 ps at the slow corner (``u_bank_ctrl.s7_bank[0]`` to ``wd_in[114]``
-of data bank 6, an estimate on the macro's typical-only timing view). The
-worst hold slack is +4.1 ps at the fast corner in all three modes
-(``spare_c036_scan0`` to the scan input of ``u_front.in_beat[103]``).
+With these budgets and extracted parasitics, run 41's worst setup slack in
+``fast`` is +11.0 ps at the slow corner, inside the core
+(``u_bank_ctrl.s7_bank[2]`` to ``wd_in[6]`` of data bank 7, an estimate on
+the macro's typical-only timing view). In ``powersave`` it is +11.3 ps, from
+``axi_arready`` to ``u_cmd_fifo.rd_data[1]``, the read enable of that
+two-clock FIFO; this path missed by 2.9 ps in run 40, before the ECO
+stage's setup margin. The worst output setup slack is +41.7 ps
+(``axi_awaddr[19]``). The worst hold slack is +4.1 ps at the fast corner in
+all three modes (``spare_c036_scan0`` to the scan input of
+``u_front.in_beat[103]``).
 
 Scan
 ----
 
 The block has 16 scan chains, each from ``scan_in[i]`` to ``scan_out[i]``.
 Core and fabric flops are on separate chains, and no chain crosses trees.
-The lengths below were traced by ``scripts/scan_shift.sh`` in run 40's
+The lengths below were traced by ``scripts/scan_shift.sh`` in run 42's
 final database, walking each chain from its input, and they agree with the
 lengths logged when the chains were stitched:
 
@@ -702,7 +704,7 @@ source clocks) are not scanned, 94 flops in all.
 * ``test_mode`` and ``scan_en`` are 0 in function and 1 in ``shift``. In
   ``shift``, ``scan_clk`` at 100 MHz is the only clock on both trees.
 * The shift simulation moves data through all 16 chains clean in 776 shift
-  cycles on run 40's final database.
+  cycles on run 42's final database.
 
 Spare cells
 -----------
@@ -715,7 +717,7 @@ the views. A chip-level tool must keep them: they are ``dont_touch`` but
 for the flops, whose clock pins sit on the block's trees.
 
 * The spare scan flops are on the 16 chains, which then hold 706 to 712
-  flops each (run 40), and never end one.
+  flops each (run 42), and never end one.
 * Each source clock's port buffer also drives two spare flops beside the
   switch, and the core insertion includes their load.
 * ``views/hsb_instances.txt`` holds the count and checksum of every kind of
@@ -730,11 +732,12 @@ Hand-off views
 ``build/hsb/views/``, and ``make signoff`` builds them as well. The LEF
 abstract, the six Liberty files and the three SDC files are also committed
 under ``views/`` (``make copy-views``), where sign-off compares them with
-those just built. The committed copies were made from run 40's final
+those just built. The committed copies were made from run 41's final
 database. Its LEF abstract is byte for byte release 1.2's, while the
 Liberty and SDC files and the instance digest are new with the layout.
-Sign-off on run 40 found all ten and the instance digest equal to those
-that the build made. The views describe one instance and serve both.
+Sign-off on run 41 found all ten and the instance digest equal to those
+that the build made, and sign-off in run 42 found them equal to those of
+the second build. The views describe one instance and serve both.
 
 .. list-table::
    :header-rows: 1

@@ -62,6 +62,8 @@ run stage reached            NUM_PROCESSES WNS (ps)   TNS     hold      overflow
 39  RTL simulations          48            --         --      --        --         --    --     --
 40  placement                48            -0.2       -0.6    not run   not run    --    69,800 10,128
 40  final, after ECO 2       48            -2.9 (fab) -11.4   +4.1      0          0     74,463 10,798
+41  final, ECO margin (40)   48            +11.0      0       +4.1      0          0     74,463 10,798
+42  final, second build     48            +11.0      0       +4.1      0          0     74,463 10,798
 === ======================== ============= ========== ======= ========= ========== ===== ====== =============
 
 (1) router violations after the last pass; the kit's DRC deck has not run.

@@ -8,67 +8,68 @@ the LDPC decoder and writes them back, companded to 4 bits, into a 32 KB
 block, `hsb`, in ASAP7 at 1.0625 GHz, with 14 SRAM macros on an L-shaped
 outline and three signoff modes (`fast`, `powersave`, `shift`).
 
-![routed hsb with the spare clusters, the repaired RTL (run 40, after its ECO stage)](doc/images/hsb_routed.png)
+![routed hsb with the spare clusters, release 1.3 (run 41, after its ECO stage)](doc/images/hsb_routed.png)
 
 ![placed hsb with the spare clusters in magenta, run 32](doc/images/hsb_spares_placed.png)
 
-The table gives run 40, the layout of the repaired RTL, which is not signed
-off: sign-off's setup slack misses by 2.9 ps on seven fabric endpoints. The
-last signed-off release is 1.2 (see Releases).
+The table gives release 1.3 (see Releases): run 41, the layout of the
+repaired RTL with the ECO stage's setup margin, and sign-off on it.
 
 | target | limit | measured | run (commit) |
 |---|---|---|---|
-| core clock, `fast`, setup | 941.18 ps | **WNS -2.9 ps at the slow corner, extracted, on 7 `fab_clk` endpoints from `axi_arready` into the command FIFO's read register** (in `signoff/pending`); the next worst endpoint, from `axi_wready`, +2.5 ps | runs/40 (`34af977`) |
-| core clock, `powersave`, setup | 1356.34 ps | **WNS -2.9 ps at the slow corner, the same `fab_clk` endpoints** | runs/40 (`34af977`) |
-| hold, all three modes | 0 ps | +4.1 ps at the fast corner in each mode, +14.6 ps at the typical corner | runs/40 (`34af977`) |
-| core insertion delay, both functional modes | 350 ps (the plan's split: switch 85, tree 265) | 338.2 ps in `fast`, 336.6 ps in `powersave` (switch 80.9 and 79.3 ps, tree 197.6 to 257.3 ps) at the slow corner; 233.5 and 232.2 ps at the fast corner; extracted, our clock report | runs/40 (`34af977`) |
-| core skew, both functional modes | 80 ps | 59.7 ps at the slow corner, 46.1 ps at the fast corner, extracted | runs/40 (`34af977`) |
-| fabric insertion and skew | 350 ps, 80 ps | 155.1 ps, 20.2 ps at the slow corner, extracted | runs/40 (`34af977`) |
-| SRAM clock pins | inside release 1.0's tree window at both corners, on the tree database (the plan) | all 16 inside on the tree database and on the final database, at both corners | runs/40 (`34af977`) |
+| core clock, `fast`, setup | 941.18 ps | WNS +11.0 ps at the slow corner, extracted, into data bank 7 (an estimate on the macro's typical-only view); the fabric port path from `axi_arready` that missed by 2.9 ps in run 40 reads +11.3 ps in `powersave` | runs/41 (`b4ad290`) |
+| core clock, `powersave`, setup | 1356.34 ps | WNS +11.3 ps at the slow corner | runs/41 (`b4ad290`) |
+| hold, all three modes | 0 ps | +4.1 ps at the fast corner in each mode, +15.3 ps at the typical corner | runs/41 (`b4ad290`) |
+| core insertion delay, both functional modes | 350 ps (the plan's split: switch 85, tree 265) | 338.2 ps in `fast`, 336.6 ps in `powersave` (switch 80.9 and 79.3 ps, tree 197.6 to 257.3 ps) at the slow corner; 233.5 and 232.3 ps at the fast corner; extracted, our clock report | runs/41 (`b4ad290`) |
+| core skew, both functional modes | 80 ps | 59.7 ps at the slow corner, 46.1 ps at the fast corner, extracted | runs/41 (`b4ad290`) |
+| fabric insertion and skew | 350 ps, 80 ps | 155.0 ps, 20.1 ps at the slow corner, extracted | runs/41 (`b4ad290`) |
+| SRAM clock pins | inside release 1.0's tree window at both corners, on the tree database (the plan) | all 16 inside on the tree database (run 40) and on the final database, at both corners | runs/41 (`b4ad290`) |
 | clock ports | a buffer ahead of every register and gate | every clock port drives one SLVT buffer | runs/17 (`14b3ca9`) |
-| clock slew at the registers | 60 ps at the typical corner (sign-off) | 58.13 ps | runs/40 (`34af977`) |
-| slew | 320 ps | no pin over at any corner (worst 284.3 ps at the slow corner) | runs/40 (`34af977`) |
-| placed instances | about 67,000 at placement, 75,000 after trees and repairs (the corrected plan; first 50,000) | 69,800 at placement with the spares, 74,463 in the final database, plus taps, fill and 14 macros | runs/40 (`34af977`) |
-| utilization | 53% at first placement | not read for run 40; 53.7% in release 1.2 | runs/32 (`549c4aa`) |
-| SLVT share | at most 28% | not read for run 40; 2.64% in release 1.2 | runs/35 (`cf2273a`) |
-| hits at sequential offsets, LLRs per core cycle | at least 32 | 32.00 (2,048 beats in 2,048 cycles, nothing else in flight) | bench `test=workload`, in sign-off of runs/40 (`34af977`) |
-| hits at sequential offsets while PREFETCH fills into other sets run, LLRs per core cycle | at least 32 (`bench_fill_hit_llrs_per_cycle`) | 32.00 (1,500 beats in 1,500 cycles while 32 fills run) | bench `test=sched`, in sign-off of runs/40 (`34af977`) |
-| hit latency, core cycles | at most 7 | 6, from the `dm_` handshake to the decoder taking the beat | bench `test=workload`, in sign-off of runs/40 (`34af977`) |
-| global route overflow | 0 | 0 | runs/40 (`34af977`) |
-| detailed route violations | 0 | 0 after the detailed route and 0 after the ECO's route | runs/40 (`34af977`) |
-| DRC | no class of error beyond a stock block's | 0 judged markers; 184,792 in rules that stock blocks break too (118 of 588 windows) | runs/40 (`34af977`) |
-| static IR drop per rail | 3% | 1.21% VDD, 1.32% VSS | runs/40 (`34af977`) |
-| scan chains | 16 | 16, shifted clean by `scripts/scan_shift.sh` on the final database (776 shift cycles) | runs/40 (`34af977`) |
-| rate changes | no lost or reordered beat, no pulse under half a `clk_hi` period | 8 changes under load and the core resets around them pass on the RTL and on the synthesized and final netlists; `tb/rate_probe.sh` on the RTL: shortest pulse 471.0 ps in zero-delay simulation | bench `test=rate`, runs/39, runs/40 (`34af977`) |
-| coverage | 90% of lines and of branches | 100% of lines, 99.8% of branches | runs/40 (`34af977`) (sign-off) |
-| mutants caught | 26 of 30, 14 of 20 in control logic | 30 of 30, 19 of 20; 108 (the walk owner load) survives in sign-off and is proved equivalent by `tests/walk_owner/prove.sh` | runs/40 (`34af977`) (sign-off), runs/05 |
-| power on the hit window (1507 to 3391 ns), typical corner, `fast` | goal 78 mW | 66.49 mW (clock tree 8.24, leakage 1.98); release 1.2 66.29 mW; release 1.0 106.48 mW | runs/40 (`34af977`); runs/35 (`cf2273a`); runs/19 (`6dc88be`) |
+| clock slew at the registers | 60 ps at the typical corner (sign-off) | 58.13 ps | runs/41 (`b4ad290`) |
+| slew | 320 ps | no pin over at any corner (worst 284.3 ps at the slow corner) | runs/41 (`b4ad290`) |
+| placed instances | about 67,000 at placement, 75,000 after trees and repairs (the corrected plan; first 50,000) | 69,800 at placement with the spares, 74,463 in the final database, plus taps, fill and 14 macros | runs/40, runs/41 (`b4ad290`) |
+| utilization | 53% at first placement | 53.7% at placement (10,128 um2 of cells and 12,149 um2 of macros in the L's 41,488 um2 core) | runs/40 (`62f2129`) |
+| SLVT share | at most 28% | 3.01% (2,239 of 74,463 cells) | runs/41 (`b4ad290`) |
+| hits at sequential offsets, LLRs per core cycle | at least 32 | 32.00 (2,048 beats in 2,048 cycles, nothing else in flight) | bench `test=workload`, in sign-off of runs/41 (`b4ad290`) |
+| hits at sequential offsets while PREFETCH fills into other sets run, LLRs per core cycle | at least 32 (`bench_fill_hit_llrs_per_cycle`) | 32.00 (1,500 beats in 1,500 cycles while 32 fills run) | bench `test=sched`, in sign-off of runs/41 (`b4ad290`) |
+| hit latency, core cycles | at most 7 | 6, from the `dm_` handshake to the decoder taking the beat | bench `test=workload`, in sign-off of runs/41 (`b4ad290`) |
+| global route overflow | 0 | 0 | runs/40 (`62f2129`) |
+| detailed route violations | 0 | 0 after the detailed route (run 40) and 0 after the ECO's route | runs/41 (`b4ad290`) |
+| DRC | no class of error beyond a stock block's | 0 judged markers; 184,804 in rules that stock blocks break too (118 of 588 windows) | runs/41 (`b4ad290`) |
+| static IR drop per rail | 3% | 1.21% VDD, 1.32% VSS | runs/41 (`b4ad290`) |
+| scan chains | 16 | 16, shifted clean by `scripts/scan_shift.sh` on the final database (776 shift cycles) | runs/42 |
+| rate changes | no lost or reordered beat, no pulse under half a `clk_hi` period | 8 changes under load and the core resets around them pass on the RTL and on the synthesized and final netlists; `tb/rate_probe.sh` on the RTL: shortest pulse 471.0 ps in zero-delay simulation | bench `test=rate`, runs/39, runs/42 (final netlist) |
+| coverage | 90% of lines and of branches | 100% of lines, 99.8% of branches | runs/41 (`b4ad290`) (sign-off) |
+| mutants caught | 26 of 30, 14 of 20 in control logic | 30 of 30, 19 of 20; 108 (the walk owner load) survives in sign-off and is proved equivalent by `tests/walk_owner/prove.sh` | runs/41 (`b4ad290`) (sign-off), runs/05 |
+| power on the hit window (1507 to 3391 ns), typical corner, `fast` | goal 78 mW | 66.49 mW (clock tree 8.24, leakage 1.98); release 1.2 66.29 mW; release 1.0 106.48 mW | runs/41 (`b4ad290`); runs/35 (`cf2273a`); runs/19 (`6dc88be`) |
 | power on the whole workload run | reported, no limit | release 1.1 63.12 mW; release 1.0 102.50 mW; not measured on releases 1.2 and 1.3 | runs/23 (`816dd42`); runs/18 (`6dc88be`) |
-| spare cells | about 2% of the cell area, every logic site within about 15 um of a cluster | 2,061 spares, worst site 14.07 um from a spare over 1,686,962 sites, all as inserted (133 checks pass) | runs/40 (`34af977`) |
-| exact rebuild | a repeat build of the release commit matches the instance digest | not shown for run 40 (its repeat build was stopped); `rebuilt` 11 of 11 against its own views | runs/40; release 1.2: runs/36 |
-| sign-off | SIGNOFF PASS | **SIGNOFF FAIL on `slack` alone** (28 checks pass; lock, frozen, antenna, levels and record not applicable), SIGNOFF OPEN with `signoff/pending`; `make signoff` not yet run on this layout | runs/40 (`34af977`) |
+| spare cells | about 2% of the cell area, every logic site within about 15 um of a cluster | 2,061 spares, worst site 14.07 um from a spare over 1,686,962 sites, all as inserted (133 checks pass) | runs/42 |
+| exact rebuild | a repeat build of the release commit matches the instance digest | run 42, a second build: `rebuilt` 11 of 11 against run 41's committed views and digest, the final DEF and netlist byte for byte run 41's, the GDS differing only in time stamps | runs/42 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS in `make signoff` on a second build (30 checks pass; lock, frozen, antenna and levels not applicable there) and with `--release` in the project checkout; SIGNOFF PASS with `--record` on run 41 | runs/42, runs/41 (`b4ad290`) |
 
 Figures that involve the SRAM macros rest on their typical-only timing views
 and are estimates.
 
-**The repaired RTL** (commit `62f2129`, runs/39) mends five defects at
-the ports: a beat taken on the edge after a RELEASE is now held back
-(`dm_ready` closes for that edge), beats that start a new line take the tag
-port ahead of the line engine so that sequential hits keep one beat a cycle
-while fills run, `dm_ready` and `sch_ready` fall when `core_rst_n` falls,
-`core_rate` leaves 1 on a `clk_lo` edge in a core reset, and the words of a
-core register access keep no fabric reset. Each defect has a test that
-fails on release 1.2's RTL and passes on the repaired one: four in the
-bench's existing runs and one in `tests/cfg_reset/run.sh`. Run 40 laid it
-out with the flow of release 1.2 and an ECO stage that moves registers far
-from their leaf clock gate, which keeps the plan's 265 ps core tree (257.3
-ps). Sign-off on run 40's final database (`signoff run signoff/hsb.toml
---record`, which wrote `runs/signoff.csv`) passes every check but `slack`:
-seven `fab_clk` endpoints from `axi_arready` miss setup by up to 2.9 ps at
-the slow corner in `fast` and `powersave`, through a hold buffer and a
-BUFx2 input buffer that the ECO stage's own timing (+2.6 ps) did not
-repair. They stand in `signoff/pending`, so this layout is not released
-and `make signoff` was not run on it.
+**Release 1.3** is the repaired RTL (commit `62f2129`, runs/39) laid out
+and signed off. It mends five defects at the ports: a beat taken on the
+edge after a RELEASE is now held back (`dm_ready` closes for that edge),
+beats that start a new line take the tag port ahead of the line engine so
+that sequential hits keep one beat a cycle while fills run, `dm_ready` and
+`sch_ready` fall when `core_rst_n` falls, `core_rate` leaves 1 on a
+`clk_lo` edge in a core reset, and the words of a core register access keep
+no fabric reset. Each defect has a test that fails on release 1.2's RTL and
+passes on the repaired one: four in the bench's existing runs and one in
+`tests/cfg_reset/run.sh`. Run 40 laid it out with the flow of release 1.2
+and an ECO stage that moves registers far from their leaf clock gate, which
+keeps the plan's 265 ps core tree (257.3 ps); its sign-off failed setup by
+2.9 ps on seven `fab_clk` endpoints from `axi_arready`, which the ECO's own
+timing had read at +2.6 ps before the touched nets were routed again. The
+ECO stage now repairs setup to a margin of 10 ps (commit `b4ad290`). Run 41
+took run 40's routed database through it: setup +11.0 ps at the slow
+corner, and `signoff run signoff/hsb.toml --record` gave SIGNOFF PASS (29
+checks pass) and wrote `runs/signoff.csv`. Run 42 built the same flow inputs a second time and ran `make signoff` on
+it: SIGNOFF PASS (30 checks pass), its views, instance digest and sign-off
+figures equal to run 41's, and our checks passing.
 
 **Release 1.2** is commit `cf2273a`, tagged `v1.2` locally: spare cells in
 the base layers. It changes nothing that a user of the block sees. About 2%
@@ -142,18 +143,19 @@ of `6dc88be` on the current machine gave its placement figures again
 threads and again at one in run 37 (runs/37); its later stages were not run
 again.
 
-Release 1.2 is **signed off**: SIGNOFF PASS for `hsb` in `fast`,
-`powersave` and `shift` at the slow, typical and fast corners with
-`--release` on its build (run 35), and our spare cell, scan shift, clock,
-SLVT, four-state, clock switch, rate probe and floorplan checks pass inside
-its `make signoff`. The repaired RTL is **not signed off**: run 40 misses
-setup by 2.9 ps on seven fabric endpoints, listed in `signoff/pending`, and
-`runs/signoff.csv` holds run 40's figures.
+Release 1.3 is **signed off**: SIGNOFF PASS for `hsb` in `fast`, `powersave` and
+`shift` at the slow, typical and fast corners in `make signoff` (run 42),
+with our spare cell, scan shift, clock, SLVT, four-state, clock switch,
+register access crossing, rate probe and floorplan checks passing inside
+it, and with `signoff run signoff/hsb.toml --release` in the project
+checkout on the same build (runs/42). `signoff/pending` is
+empty, and `runs/signoff.csv` holds run 41's figures. Release 1.2 was
+signed off in the same way at its own commit (run 35).
 
 Open items and known weaknesses:
 - The plan's split of the core insertion holds in release 1.3 only because
   the ECO stage moves registers that lie far from their leaf clock gate
-  (run 40). The tree stage sizes leaf gates by their load count and places
+  (runs 40 and 41). The tree stage sizes leaf gates by their load count and places
   them by their registers' centre, and on run 40's first final database an
   output queue gate with registers up to 60 um away left two of them at
   267.9 ps against 265 ps. The move is judged on the routed parasitics of
@@ -167,36 +169,45 @@ Open items and known weaknesses:
   so `tests/cfg_reset/run.sh`, a bench of the AHB slave and the bridge with
   a delay on each word bit, holds that crossing. The main bench's fabric
   reset case passes with the words cleared as well.
-- Release 1.3 has no repeat build. A second build of its flow inputs was
-  stopped in its detailed route (runs/40), so `rebuilt` compares release
-  1.3's views only with the build that made them.
+- The ECO stage times its repairs on the parasitics of the wires before
+  them, and the nets it touches are routed again afterwards. Its setup
+  margin of 10 ps covers the 5.1 ps that one port path moved in run 40;
+  hold repair keeps its margin of 3 ps, and release 1.3's hold is +4.1 ps
+  at the fast corner.
 - The metal-only trial's change script does not check that held wires
   leave a spare's pins reachable. Its first pick on run 33's database did
   not, the route left a short with a held net, and the trial was run again
-  with that spare excluded (`METAL_EXCLUDE`, runs/34). The trial was not
-  run on release 1.3.
+  with that spare excluded (`METAL_EXCLUDE`, runs/34). The trial ran in a
+  checkout of `549c4aa` with the change script of `d3a0c4f`, on run 33's
+  final database; `make metal-trial` stays in
+  the tree, outside the build and CI, and was not run on release 1.3.
 - Every figure through the SRAM macros rests on their typical-only timing
   views and is an estimate, in the Liberty views too.
 - The sign-off's DRC deck ran on 118 of the layout's 588 windows in every
   run; the other windows were not checked.
-- Equivalence leaves `scan_out` unchecked and rests two compare points on
-  random simulation.
-- Sign-off's `clock_skew_ns` (153.2 ps in run 40) has no limit. It is the
+- Equivalence leaves `scan_out` unchecked. Between the RTL and the
+  netlist it rests four of 35,742 compare points on random simulation
+  (20,000 cycles, 64 runs): among them two address bits of the AHB slave's
+  access words, which keep no reset since release 1.3, and a bit of the line
+  engine's walk owner.
+- Sign-off's `clock_skew_ns` (153.2 ps in run 41) has no limit. It is the
   spread of `scan_clk` over both trees in `shift`, which are not balanced
   against each other (*Issoudun-HSB integration*, Clocks).
 - The integration SDC names a port register's clock pin as
   `-reference_pin`, so it changes whenever the tree changes.
 - The ECO route learns one blocked pin per try (one retry in run 23).
-- The placed cell count (74,463 in run 40, with 2,061 spares) stays well above the
+- The placed cell count (74,463 in run 41, with 2,061 spares) stays well above the
   requirement's estimate of 50,000; nothing was cut or padded to move it.
 - The power figures are sign-off's at the typical corner in `fast`, with the
   activity of the workload run, whose part up to the end of the power
   window is unchanged; the macros' fixed supply figures (24.4 mW) are the
   specification's and were not measured. Power over the whole workload run
   was not measured on releases 1.2 and 1.3.
-- The GDS of two builds of one commit differed in a few hundred bytes from
-  the library's header on (release 1.2, runs 35 and 36); the differing
-  records were not decoded.
+- The GDS of two builds of one commit differs. For release 1.3 (runs 41
+  and 42) `scripts/gds_compare.py` read both streams as records: of
+  16,229,130 records, only the time stamps of the library and of its 159
+  structures differ. The bytes of release 1.2's two builds (runs 35 and
+  36) were not compared in this way.
 - The hit pipeline model covers the new tag port priority (runs/39), but
   its table of rules taken out one at a time was not run again, apart from
   the replay of the S2 beat on a tag write.
@@ -213,7 +224,7 @@ the notch free on every layer, Liberty per mode at the slow and fast
 corners, integration SDC per mode, the final netlist and the SPEF. The
 LEF, the Liberty files and the SDC are also committed under `views/`, where
 sign-off compares them with those just built;
-those committed now are run 40's, with its instance digest, and release
+those committed now are run 41's, with its instance digest, and release
 1.2's stand at its commit. *Issoudun-HSB integration* describes them, and *Issoudun-HSB rate
 switch* the rate change sequence.
 
@@ -224,8 +235,9 @@ switch* the rate change sequence.
 | 1.0 | `6dc88be` | `runs/18-release.rst` (built by run 18, the same build as run 17) | first signed-off release: the full block with its 14 SRAM macros on the L outline, SIGNOFF PASS in all three modes at every corner |
 | 1.1 | `84fa7f4` | `runs/24-release.rst` (built by run 24, the same build as run 23) | power recovery: clock gates on every SRAM macro clock, a trimmed clock tree, power judged on a window of the sustained-hit phase (65.86 mW against 106.48 mW), and the ECO's split of test enable nets near the slew limit |
 | 1.2 | `cf2273a` | `runs/35-release.rst` (built by run 35, repeated by run 36 with the same instance digest) | spare cells for metal-only fixes: 2,033 cells in 99 clusters within 14.07 um of every logic site, on the chains and trees; an instance digest that `rebuilt` compares with every later build; clock nets above the leaves globally routed on M6 and M7; a metal-only route tried (run 34, not released) |
+| 1.3 | the commit that adds this row, tagged `v1.3` locally | `runs/41-setup-margin.rst`, `runs/42-release.rst` | five repairs at the ports (RELEASE order, the tag port's priority for beats, readies gated by the core reset, `core_rate` through a core reset, the register access words kept through a fabric reset), each with a test; the goal `bench_fill_hit_llrs_per_cycle` met (32.00); the ECO stage's register move for the core tree split and its 10 ps setup margin |
 
-The repaired RTL laid out by run 40 (`34af977`, `runs/40-repairs-build.rst`) is not a release: it misses setup by 2.9 ps on seven fabric endpoints.
+Run 40 (`34af977`, `runs/40-repairs-build.rst`), the repaired RTL's first layout, is not a release: it missed setup by 2.9 ps on seven fabric endpoints.
 
 ## Layout of the repository
 
@@ -261,6 +273,7 @@ Verilator, Icarus Verilog, KLayout, and `rumur` for the models.
 | `python scripts/ir_map.py RUN --label "run N, ..." --out doc/images/hsb_ir_drop.png` | the labelled IR drop map of both rails from a sign-off run folder (needs matplotlib, which CI does not install; not run in CI) |
 | `bash scripts/power_estimate.sh [--spef FILE] db out [from_ns to_ns]` | power at the typical corner in `fast` of a placed, routed or final database, with the activity of the workload run on its own netlist in Verilator, per group, macro and instance; an estimate for judging clock gating ahead of sign-off |
 | `openroad -exit -no_init scripts/grid_drop.tcl` | static drop of a database's grid, or of another grid drawn in its place (`GRID_DEFINITION`), under the instance power of an earlier sign-off run (`GRID_POWER`); an estimate for choosing a grid |
+| `python scripts/gds_compare.py A.gds B.gds` | compares two GDS streams record by record and passes only if they differ at most in their time stamps; fails on a moved coordinate (runs/42) |
 | `make views` | the hand-off views from the final database, the instance digest among them; `make copy-views` refreshes `views/` |
 | `make spare-report` | the spare-cell report on the final database (counts, reach from every site, ties, open outputs, chains, places since insertion) |
 | `make metal-trial` | the route of a metal-only change on the final database (`METAL_CHANGE`, by default the trial change onto a spare buffer), the clock wire comparison and the trial's sign-off of frozen layers and timing |
