@@ -18,7 +18,7 @@ count as run 40 and run 41 (``THREADS=7``), and ``make signoff`` on it.
   unchanged, so it built the views, ran ``signoff run signoff/hsb.toml``
   and our checks.
 
-The release commit adds only documents and ``scripts/gds_compare.py`` to
+The release commit, ``4492b0a``, adds only documents and ``scripts/gds_compare.py`` to
 ``ee09b4b``; the RTL, constraints, flow, views and sign-off configuration
 are the same.
 
@@ -77,3 +77,18 @@ rate probe, final netlist       BENCH PASS, 8 changes, shortest
                                 ``core_clk`` pulse 471.0 ps
 floorplan                       17 of 17 pass; 55.3% of the L core
 =============================== ==========================================
+
+``--release``
+-------------
+
+``signoff run signoff/hsb.toml --release -j 7`` in the project checkout at
+``4492b0a``, the release commit, on run 42's build (``build/`` a link to
+it), from 10:19 to 11:00:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  rebuilt      11 of 11 items passed, 2 s
+   PASS  slack        63 of 63 items passed, 1128 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS hsb: 31 passed; not applicable: frozen, antenna, levels

@@ -235,7 +235,7 @@ switch* the rate change sequence.
 | 1.0 | `6dc88be` | `runs/18-release.rst` (built by run 18, the same build as run 17) | first signed-off release: the full block with its 14 SRAM macros on the L outline, SIGNOFF PASS in all three modes at every corner |
 | 1.1 | `84fa7f4` | `runs/24-release.rst` (built by run 24, the same build as run 23) | power recovery: clock gates on every SRAM macro clock, a trimmed clock tree, power judged on a window of the sustained-hit phase (65.86 mW against 106.48 mW), and the ECO's split of test enable nets near the slew limit |
 | 1.2 | `cf2273a` | `runs/35-release.rst` (built by run 35, repeated by run 36 with the same instance digest) | spare cells for metal-only fixes: 2,033 cells in 99 clusters within 14.07 um of every logic site, on the chains and trees; an instance digest that `rebuilt` compares with every later build; clock nets above the leaves globally routed on M6 and M7; a metal-only route tried (run 34, not released) |
-| 1.3 | the commit that adds this row, tagged `v1.3` locally | `runs/41-setup-margin.rst`, `runs/42-release.rst` | five repairs at the ports (RELEASE order, the tag port's priority for beats, readies gated by the core reset, `core_rate` through a core reset, the register access words kept through a fabric reset), each with a test; the goal `bench_fill_hit_llrs_per_cycle` met (32.00); the ECO stage's register move for the core tree split and its 10 ps setup margin |
+| 1.3 | `4492b0a` | `runs/42-release.rst` (built by run 42, the same build as run 41; `--release` on it), `runs/41-setup-margin.rst` | five repairs at the ports (RELEASE order, the tag port's priority for beats, readies gated by the core reset, `core_rate` through a core reset, the register access words kept through a fabric reset), each with a test; the goal `bench_fill_hit_llrs_per_cycle` met (32.00); the ECO stage's register move for the core tree split and its 10 ps setup margin |
 
 Run 40 (`34af977`, `runs/40-repairs-build.rst`), the repaired RTL's first layout, is not a release: it missed setup by 2.9 ps on seven fabric endpoints.
 
