@@ -476,7 +476,7 @@ Where requests meet
    * - case
      - outcome
    * - two beats to one word, back to back
-     - the second combines with the first's sum. In a stream of beats the pair costs two idle cycles
+     - the second combines with the first's sum. In a stream of beats the pair costs up to two idle cycles
    * - PREFETCH and a miss on one line
      - one fill; the order of allocation is free
    * - PREFETCH of a cached line
