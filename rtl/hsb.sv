@@ -116,6 +116,7 @@ module hsb
   logic                         f_write;
   logic [11:0]                  f_addr;
   logic [31:0]                  f_wdata;
+  logic                         f_idle;
   logic                         f_done;
   logic [31:0]                  f_rdata;
   logic                         f_error;
@@ -372,6 +373,7 @@ module hsb
     .f_write       (f_write),
     .f_addr        (f_addr),
     .f_wdata       (f_wdata),
+    .f_idle        (f_idle),
     .f_done        (f_done),
     .f_rdata       (f_rdata),
     .f_error       (f_error),
@@ -386,6 +388,7 @@ module hsb
     .f_write  (f_write),
     .f_addr   (f_addr),
     .f_wdata  (f_wdata),
+    .f_idle   (f_idle),
     .f_done   (f_done),
     .f_rdata  (f_rdata),
     .f_error  (f_error),

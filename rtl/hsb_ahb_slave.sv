@@ -34,6 +34,7 @@ module hsb_ahb_slave
   output logic        f_write,
   output logic [11:0] f_addr,
   output logic [31:0] f_wdata,
+  input  logic        f_idle,
   input  logic        f_done,
   input  logic [31:0] f_rdata,
   input  logic        f_error,
@@ -58,6 +59,8 @@ module hsb_ahb_slave
   logic write_pending_q;
   logic [2:0] write_register_q;
   logic core_pending_q;
+  logic access_write_q;
+  logic [11:0] access_addr_q;
   logic error_second_q;
   logic rate_ack_seen;
 
@@ -162,7 +165,7 @@ module hsb_ahb_slave
 
   // BUS RESPONSE
   // An ERROR takes two cycles: hreadyout low with hresp high, then both high. A core access holds
-  // hreadyout low until the bridge answers.
+  // hreadyout low until the bridge is idle and has then answered.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ahb_hreadyout <= 1'b1;
@@ -181,7 +184,11 @@ module hsb_ahb_slave
         ahb_hreadyout <= 1'b1;
         ahb_hresp <= 1'b1;
       end else if (core_pending_q) begin
-        f_req <= 1'b1;
+        if (f_idle) begin
+          f_req <= 1'b1;
+        end else begin
+          core_pending_q <= 1'b1;
+        end
       end else if (f_req) begin
         if (f_done) begin
           f_req <= 1'b0;
@@ -214,16 +221,21 @@ module hsb_ahb_slave
   end
 
   // CORE ACCESS WORDS
-  // The core loads these on its synchronized request, which can still be up for a few core
-  // cycles after a fabric reset has cleared f_req. They keep no reset, so an access cut by a
-  // fabric reset reaches the core whole or not at all.
+  // The core loads f_write, f_addr and f_wdata on its synchronized request, which a fabric reset
+  // does not clear. So they keep no reset and change only while the bridge is idle, and an access
+  // cut by a fabric reset reaches the core whole or not at all. The address phase waits in
+  // access_write_q and access_addr_q, and the write data stays on ahb_hwdata in the wait states.
   always_ff @(posedge clk) begin
     if (rst_n && !error_second_q) begin
       if (core_pending_q) begin
-        f_wdata <= ahb_hwdata;
+        if (f_idle) begin
+          f_write <= access_write_q;
+          f_addr <= access_addr_q;
+          f_wdata <= ahb_hwdata;
+        end
       end else if (!f_req && transfer && !refused && core_space) begin
-        f_write <= ahb_hwrite;
-        f_addr <= ahb_haddr;
+        access_write_q <= ahb_hwrite;
+        access_addr_q <= ahb_haddr;
       end
     end
   end

@@ -7,6 +7,7 @@ module hsb_cfg_bridge (
   input  logic        f_write,
   input  logic [11:0] f_addr,
   input  logic [31:0] f_wdata,
+  output logic        f_idle,       // no handshake open, so new access words may be loaded
   output logic        f_done,
   output logic [31:0] f_rdata,
   output logic        f_error,
@@ -28,31 +29,50 @@ module hsb_cfg_bridge (
 );
 
   // ACCESS HANDSHAKE, FABRIC SIDE
-  // Four-phase: request up, acknowledge up, request down, acknowledge down. A reset of either side
-  // leaves the other able to finish, and a new access waits until the acknowledge is down.
+  // Four-phase: request up, acknowledge up, request down, acknowledge down. A fabric reset does
+  // not clear the request, since the core side may still load the access or answer it. The cut
+  // access is finished with an answer that no transfer takes, and the next one waits for f_idle.
+  // Only a reset of both sides clears the request, which gives it its value at power-up.
   logic request_q;
   logic ack_on_fabric;
+  logic core_running;
   logic [31:0] rdata_hold_q;
   logic error_hold_q;
 
+  assign f_idle = ~request_q & ~ack_on_fabric;
+
+  always_ff @(posedge f_clk) begin
+    if (!f_rst_n && !core_running) begin
+      request_q <= 1'b0;
+    end else if (request_q & ack_on_fabric) begin
+      request_q <= 1'b0;
+    end else if (f_req & ~ack_on_fabric & ~f_done) begin
+      request_q <= 1'b1;
+    end
+  end
+
   always_ff @(posedge f_clk) begin
     if (!f_rst_n) begin
-      request_q <= 1'b0;
       f_done <= 1'b0;
       f_rdata <= 32'd0;
       f_error <= 1'b0;
     end else begin
-      f_done <= 1'b0;
+      f_done <= request_q & ack_on_fabric;
       if (request_q & ack_on_fabric) begin
-        request_q <= 1'b0;
-        f_done <= 1'b1;
         f_rdata <= rdata_hold_q;
         f_error <= error_hold_q;
-      end else if (f_req & ~request_q & ~ack_on_fabric & ~f_done) begin
-        request_q <= 1'b1;
       end
     end
   end
+
+  hsb_sync #(
+    .WIDTH  (1),
+    .STAGES (2)
+  ) u_sync_core_reset (
+    .clk (f_clk),
+    .d   (c_rst_n),
+    .q   (core_running)
+  );
 
   // ACCESS HANDSHAKE, CORE SIDE
   // The read data and error are held through a core reset. A fabric side that has already seen

@@ -157,7 +157,7 @@ reason = "domain resets, asserted asynchronously and released on the third edge 
 [[crossing]]
 scheme = "reset"
 from = ["u_core_reset_sync.stage_q[2]", "u_fab_reset_sync.stage_q[2]"]
-reason = "each domain's synchronized reset, seen by the other domain through a two-stage synchronizer so that the flush handshake knows a reset of both domains from a reset of one"
+reason = "each domain's synchronized reset, seen by the other domain through a two-stage synchronizer so that the flush handshake and the register access handshake know a reset of both domains from a reset of one"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -183,7 +183,7 @@ reason = "core status levels read by the fabric registers, which hold for many c
 scheme = "qualified"
 from = ["u_ahb_slave.f_addr", "u_ahb_slave.f_wdata", "u_ahb_slave.f_write"]
 to = ["u_cfg_bridge.c_addr", "u_cfg_bridge.c_wdata", "u_cfg_bridge.c_write"]
-reason = "register access words, held while the request is up and through a fabric reset, which does not clear them, and loaded on the synchronized request"
+reason = "register access words, loaded only while the access handshake is idle and so held from the rise of the request until the acknowledge has fallen, through a fabric reset, which clears neither them nor the request, and loaded on the synchronized request"
 
 [[crossing]]
 scheme = "qualified"

@@ -77,6 +77,7 @@ module cfg_reset_tb;
   wire         f_write;
   wire  [11:0] f_addr;
   wire  [31:0] f_wdata;
+  wire         f_idle;
   wire         f_done;
   wire  [31:0] f_rdata;
   wire         f_error;
@@ -117,6 +118,7 @@ module cfg_reset_tb;
     .f_write       (f_write),
     .f_addr        (f_addr),
     .f_wdata       (f_wdata),
+    .f_idle        (f_idle),
     .f_done        (f_done),
     .f_rdata       (f_rdata),
     .f_error       (f_error),
@@ -139,6 +141,7 @@ module cfg_reset_tb;
     .f_write  (word_seen[44]),
     .f_addr   (word_seen[43:32]),
     .f_wdata  (word_seen[31:0]),
+    .f_idle   (f_idle),
     .f_done   (f_done),
     .f_rdata  (f_rdata),
     .f_error  (f_error),
