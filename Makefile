@@ -35,6 +35,7 @@ signoff: gds views
 	bash scripts/fourstate.sh
 	bash tests/clock_switch/run.sh
 	bash tests/cfg_reset/run.sh
+	bash tests/cfg_reset/next_access.sh
 	bash tb/rate_probe.sh build/hsb/6_final.v
 	FLOORPLAN_ODB=build/hsb/6_final.odb openroad -exit -no_init scripts/check_floorplan.tcl
 

@@ -529,11 +529,13 @@ The order with the link partners (*Issoudun-HSB interface*, Resets):
   invalidates those lines, sets ``fabric_lost`` and fills again every line
   that a beat waits for. Beats that hit go on throughout.
 * A core register access crosses from ``fab_clk`` to ``core_clk`` as a
-  request level with its write flag, address and data beside it. The fabric
-  reset does not clear these words, which stay unchanged until the next
-  access, so a core register write that a fabric reset cuts is carried out
-  whole or not at all. No other register is written, and the data is never
-  written in part.
+  four-phase request with its write flag, address and data beside it. The
+  fabric reset clears neither the request nor these words, and the words of
+  the next access are loaded only once the handshake of the cut one has
+  ended. A core register write that a fabric reset cuts is therefore carried
+  out whole or not at all, and the access after the reset gets wait states
+  until then and is carried out with its own address and data. No other
+  register is written, and the data is never written in part.
 
 Rate handshake
 --------------

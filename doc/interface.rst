@@ -405,10 +405,12 @@ Fabric reset alone
   cleared RATE reaches the core before it drives ``core_rate``. Until it
   ends, STATUS shows ``rate_busy`` and a RATE write gets an ERROR response.
   ``rate_done`` is set when it ends after the reset.
-* The write flag, address and data of a core register access are not cleared
-  by the fabric reset and stay unchanged until the next access. A core
-  register write that the reset cuts is therefore carried out whole or not at
-  all. No other register is written, and the data is never written in part.
+* A core register access that the reset cuts is either dropped or finished
+  by the core with its own write flag, address and data, which the reset
+  does not clear. A core register write that the reset cuts is therefore
+  carried out whole or not at all. No other register is written, and the
+  data is never written in part. A core register access after the reset
+  gets wait states until the cut one has ended.
 * The lines being filled or written back are lost. The core side invalidates
   them, raises ``fabric_lost``, completes a flush and reissues the fill for
   every beat that waits on one. Beats that hit go on throughout.

@@ -79,6 +79,8 @@ step clock_switch bash tests/clock_switch/run.sh
 step clock_switch_fault expect_fail bash tests/clock_switch/run.sh --no-disable-wait
 step cfg_reset bash tests/cfg_reset/run.sh
 step cfg_reset_fault expect_fail bash tests/cfg_reset/run.sh --clear-words
+step next_access bash tests/cfg_reset/next_access.sh
+step next_access_fault expect_fail bash tests/cfg_reset/next_access.sh --clear-request
 step fourstate bash scripts/fourstate.sh
 step fourstate_fault expect_fail bash scripts/fourstate.sh -DFOURSTATE_SKIP_RESET
 step walk_owner bash tests/walk_owner/prove.sh build/walk_owner
