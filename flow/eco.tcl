@@ -263,7 +263,15 @@ if {$mode eq "fast"} {
   read_sdc $::env(PROJECT_ROOT)/constraints/hsb_$mode.sdc
   repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -skip_buffer_removal
 }
-repair_timing -hold -hold_margin 3
+
+# HOLD MARGIN
+# Hold is judged on the same old wires. In run 43 this session left hold at
+# +3.0 ps or more in shift, and the path from the fabric reset synchronizer to
+# the line engine's synchronizer of it, between the two trees, then read
+# -7.2 ps at the fast corner on the final extraction, at least 10.2 ps lower.
+# Hold is therefore repaired to a margin of 12 ps.
+set hold_margin_ps 12
+repair_timing -hold -hold_margin $hold_margin_ps
 
 # Unchanged cells are locked while the new ones are legalized.
 set locked {}

@@ -246,7 +246,7 @@ Run 40 (`34af977`, `runs/40-repairs-build.rst`), the repaired RTL's first layout
 | `rtl/` | SystemVerilog, one module per file; `rtl/cells/` holds simulation models of the three kit cells that the RTL instantiates, for our own simulators only |
 | `macros/` | simulation models of the SRAM macros |
 | `tb/` | the self-checking testbench and the reference model |
-| `tests/` | directed case inputs (`tests/cases/`), the clock switch bench, the register access crossing bench, fault cases |
+| `tests/` | directed case inputs (`tests/cases/`), the clock switch bench, the register access crossing benches, fault cases |
 | `model/` | Murphi models of the line protocol and the hit pipeline |
 | `constraints/` | SDC for `fast`, `powersave` and `shift` |
 | `flow/` | ORFS synthesis settings and our own OpenROAD stages |
@@ -262,8 +262,8 @@ Verilator, Icarus Verilog, KLayout, and `rumur` for the models.
 
 | command | what it does |
 |---|---|
-| `make test` | the CI run: sign-off of lock, design, bench, mutants and coverage; our own RTL checks (clock switch, register access crossing, four-state, walk owner proof, rate probe, power window), each also on a bad input; the flow through placement; the early sign-off on the placed database; the floorplan check; the spare-cell report on the placed database and its fault |
-| `make signoff` | the flow from a clean checkout to GDS, `signoff run signoff/hsb.toml`, and our own scan, clock, SLVT, four-state, clock switch, rate probe and floorplan checks on the final database |
+| `make test` | the CI run: sign-off of lock, design, bench, mutants and coverage; our own RTL checks (clock switch, register access crossing, next access after a fabric reset, four-state, walk owner proof, rate probe, power window), each also on a bad input; the flow through placement; the early sign-off on the placed database; the floorplan check; the spare-cell report on the placed database and its fault |
+| `make signoff` | the flow from a clean checkout to GDS, `signoff run signoff/hsb.toml`, and our own spare cell, scan, clock, SLVT, four-state, clock switch, register access crossing, next access, rate probe and floorplan checks |
 | `make place` | synthesis, floorplan, power grid, scan, placement into `build/hsb/` |
 | `make cts`, `make route` | clock trees with repairs by mode, global and detailed routing |
 | `make eco`, `make final`, `make gds` | the ECO repairs by mode with a new route if anything changed, the final database with extraction, the GDS |
@@ -281,6 +281,7 @@ Verilator, Icarus Verilog, KLayout, and `rumur` for the models.
 | `make model` | Murphi models (outside CI) |
 | `tests/clock_switch/run.sh` | the clock switch bench |
 | `tests/cfg_reset/run.sh` | the register access crossing of the AHB slave and the bridge, with a delay on each word bit, cut by a fabric reset; `--clear-words` must report wrong writes |
+| `tests/cfg_reset/next_access.sh` | the whole RTL with a core register write cut by a fabric reset and the next write at each of the first three edges after it, in `powersave` and in a leg switch (1,512 runs); `--clear-request` builds a bridge whose fabric reset clears its request, and must report lost or misdirected writes |
 | `scripts/fourstate.sh` | four-state Icarus run after reset |
 | `bash tests/walk_owner/prove.sh [dir]` | equivalence proof of the line engine against mutant 108 (the walk owner load), with a wrong change that must be refuted |
 
