@@ -2,8 +2,8 @@ Issoudun-HSB integration
 ========================
 
 ``hsb`` is a hard block in ASAP7 with 14 SRAM macros on an L-shaped outline
-(74,463 cells in the final database of release 1.3, run 41, 2,061 of them spare cells,
-without taps, fill and the macros). The modem places two
+(75,308 cells in the final database of run 44, 2,061 of them
+spare cells, without taps, fill and the macros). The modem places two
 instances, one in each downlink decode pipeline, next to the dematcher, the
 LDPC decoder and the scheduler of that pipeline. Both instances use the
 same views. The behaviour at the ports is given in *Issoudun-HSB interface*
@@ -39,21 +39,33 @@ those of release 1.2, placed again. The outline, pins, modes, port budgets
 and constraints are still those of release 1.0, and the LEF abstract is
 byte for byte that of release 1.2.
 
-The figures in these notes are those of release 1.3, run 41 (runs/41),
-unless a run is named. Run 40 (runs/40) built the repaired RTL with ``make
-gds views THREADS=7 VIEW_JOBS=3`` in a clean worktree with an empty build
-folder, through detailed routing and an ECO stage without the setup margin.
-Its sign-off failed setup by 2.9 ps on seven ``fab_clk`` endpoints. Run 41
-took run 40's routed database through the ECO stage with the margin, and
-``signoff run signoff/hsb.toml --record`` on its final database gave
-SIGNOFF PASS, covering ``fast``, ``powersave`` and ``shift`` at the slow,
-typical and fast corners. Run 42 (runs/42) built the same flow inputs a
-second time: its final DEF and netlist are byte for byte run 41's, and
-``make signoff`` on it gave SIGNOFF PASS with the views, instance digest
-and sign-off figures of run 41. Our clock report, scan shift and spare
-report passed in that ``make signoff``.
-Release 1.2's figures stay in runs/35 and runs/36 and at its commit,
-``cf2273a``. Release 1.1's figures stay in runs/23 and at its commit,
+The register access repair (commit ``e676a65``) mends the crossing of a core register
+access from ``fab_clk`` to ``core_clk``. A fabric reset alone no longer
+clears the request, so an access that the reset cuts is finished by the
+core side, or dropped if it had not reached the bridge (see Resets). The
+block is laid out again from synthesis with release 1.3's flow, except for
+the ECO stage, which now also repairs hold to a margin of 12 ps, because
+the nets that it touches are routed again after its repairs. The spare
+cells, clock gates, tree trim, clock layers, and the ECO stage's register
+move and 10 ps setup margin are those of release 1.3, placed again. The
+outline, pins, modes, port budgets and constraints are still those of
+release 1.0, and the LEF abstract is byte for byte that of release 1.3.
+
+The figures in these notes are those of run 44, the repair's layout,
+unless a run is named. Run 44 is signed off with ``--record`` but is not yet
+a numbered release, since ``--release`` has not been run on it. Run 43 built the repaired RTL with ``make gds views THREADS=7
+VIEW_JOBS=3`` in a clean worktree. Its final database missed hold in
+``shift`` by 7.2 ps at the fast corner on one path between the two trees,
+from the fabric reset synchronizer into the line engine's synchronizer of
+that reset, because the ECO stage repaired hold on the wires from before
+its own route. Run 44 took run 43's routed database through the ECO stage
+with the hold margin, and ``signoff run signoff/hsb.toml --record`` on its
+final database gave SIGNOFF PASS, covering ``fast``, ``powersave`` and
+``shift`` at the slow, typical and fast corners. Our clock report, scan
+shift, spare report and SLVT count on run 44's final database pass.
+Release 1.3's figures stay in runs/41 and runs/42 and at its commit,
+``4492b0a``. Release 1.2's figures stay in runs/35 and runs/36 and at its
+commit, ``cf2273a``. Release 1.1's figures stay in runs/23 and at its commit,
 ``84fa7f4``. Release 1.0's figures are those of run 17 (runs/17, runs/18).
 
 Outline and notch
@@ -91,9 +103,9 @@ The table was read from the clock-tree database of run 13
 terminal's box, layer and edge. Run 14 takes run 13's placement, so the two
 runs share their pins, and the same query on run 14's final database gives
 the same boxes. The floorplan, pin and grid scripts have not changed since
-run 14. The LEF abstract of release 1.3 (run 41) is byte for byte that of
-release 1.2, which is identical to release 1.1's and release 1.0's, and so
-to run 14's. We compared its pins with this table, and every row's count,
+run 14. The LEF abstract of run 44 is byte for byte that of
+release 1.3, which is identical to those of releases 1.2, 1.1 and 1.0, and
+so to run 14's. We compared its pins with this table, and every row's count,
 layer and span agree. Spans give the first and last pin centre along the edge.
 
 .. list-table::
@@ -222,7 +234,7 @@ layers of the block's grid (*Issoudun-HSB plan*, Power grid):
        (``VSS``) beside it
 
 The straps were read from run 13's database. Run 14's final database has the
-same ones, and the abstract of run 41, unchanged from release 1.2,
+same ones, and the abstract of run 44, unchanged from release 1.2,
 gives the strap centres, widths and extents of the table. The supply ports
 have their pins on the 13 M9 straps. The abstract gives the M8 straps as
 pin shapes of the same ports as well (see Hand-off views).
@@ -244,9 +256,9 @@ VSS    171.08, 211.08, 251.08          21.08, 61.08, 101.08            9
 ====== =============================== =============================== =====
 
 The limit on static IR drop is 3% per rail (21 mV at the typical 0.7 V).
-Sign-off measured run 41 on the current grid (each layer joined to the
+Sign-off measured run 44 on the current grid (each layer joined to the
 next, M7 straps, macro grids), fed at the 24 ``VDD`` and 29 ``VSS`` sites
-above, with the block at 66.5 mW, its power in ``fast`` at the typical
+above, with the block at 66.9 mW, its power in ``fast`` at the typical
 corner on the hit window of the workload run (1507 to 3391 ns). The SRAM
 macros' power is only what their Liberty and the specification's figures
 per macro state, so the drop is an estimate:
@@ -260,21 +272,21 @@ per macro state, so the drop is an estimate:
      - location (um)
    * - ``VDD``
      - 1.21% (8.5 mV)
-     - input buffer ``input17959`` of ``dm_llr[14]``
-     - (3.051, 87.210)
+     - placement buffer ``place12211``
+     - (44.388, 85.050)
    * - ``VSS``
-     - 1.32% (9.2 mV)
-     - core clock branch ``core_clk_trunk_branch3_0``
-     - (48.438, 58.320)
+     - 1.41% (9.8 mV)
+     - core clock branch ``core_clk_trunk_branch1_37``
+     - (60.210, 64.800)
 
 .. figure:: images/hsb_ir_drop.png
 
    Static IR drop in run 35 (release 1.2), drawn by ``scripts/ir_map.py``
    from the pin voltages of that build's ``--release`` sign-off run, with
    one labelled panel per rail. The picture has not been drawn again for
-   release 1.3, so its worst pins are run 35's, and the table above gives
-   run 41's. The colour scale is in mV with the percent of the 0.7 V supply
-   beside it, and it ends at the 3% limit. Squares mark the feed points on
+   release 1.3 or run 44, so its worst pins are run 35's, and the table
+   above gives run 44's. The colour scale is in mV with the percent of the
+   0.7 V supply beside it, and it ends at the 3% limit. Squares mark the feed points on
    M9 and a circle the worst pin of each rail. Grey marks areas without
    cell pins (the macros and their channels).
 
@@ -298,7 +310,7 @@ port             source                   frequency  period      drives
 dematcher, decoder and scheduler of the same pipeline share the two PLLs
 with the block and run on the block's rate (see Rate handshake).
 
-In run 41 each of ``clk_hi``, ``clk_lo`` and ``fab_clk`` drives one SLVT
+In run 44 each of ``clk_hi``, ``clk_lo`` and ``fab_clk`` drives one SLVT
 buffer at its pin, and ``scan_clk`` drives an SLVT input buffer. Behind them
 the clock switch gates each of ``clk_hi`` and ``clk_lo`` with a clock gate
 cell and joins the two gated legs in a clock mux whose select moves only while
@@ -315,8 +327,8 @@ domain in both functional modes: insertion 350 ps and skew 80 ps. The plan
 splits the insertion as 85 ps before the root and 265 ps in the tree
 (*Issoudun-HSB plan*, Clock trees).
 
-Our clock report (``scripts/clock_report.tcl``) gives for run 41's final
-database with its extracted parasitics (the core figures equal run 40's):
+Our clock report (``scripts/clock_report.tcl``) gives for run 44's final
+database with its extracted parasitics:
 
 .. list-table::
    :header-rows: 1
@@ -329,52 +341,53 @@ database with its extracted parasitics (the core figures equal run 40's):
      - skew (ps)
    * - core, ``fast``
      - slow
-     - 80.9
-     - 197.6 to 257.3
-     - 338.2
-     - 59.7
+     - 80.3
+     - 218.3 to 260.9
+     - 341.2
+     - 42.6
    * - core, ``powersave``
      - slow
-     - 79.3
-     - 197.6 to 257.3
-     - 336.6
-     - 59.7
+     - 80.9
+     - 218.3 to 260.9
+     - 341.8
+     - 42.6
    * - core, ``fast``
      - fast
      - 49.3
-     - 138.1 to 184.2
-     - 233.5
-     - 46.1
+     - 154.2 to 193.2
+     - 242.5
+     - 39.0
    * - core, ``powersave``
      - fast
-     - 48.1
-     - 138.1 to 184.2
-     - 232.3
-     - 46.1
+     - 49.3
+     - 154.2 to 193.2
+     - 242.5
+     - 39.0
    * - fabric, both modes
      - slow
-     - 41.3
-     - 93.6 to 113.7
-     - 155.0
-     - 20.1
+     - 41.4
+     - 91.1 to 110.3
+     - 151.7
+     - 19.3
    * - fabric, both modes
      - fast
      - 25.4
-     - 62.5 to 81.6
-     - 107.1
-     - 19.2
+     - 60.8 to 78.8
+     - 104.3
+     - 18.1
 
 Both domains meet the limits at both corners in both functional modes. At
-the slow corner the latest core registers sit in the output queue. Clock
+the slow corner the latest core register sits in the combiner lanes. Clock
 gates are cloned at 8 registers, and a core leaf drives at most 14
 registers, with up to three spare flops beside them. The tree trim then
 downsized the leaves and first-level branches whose sinks are early, and
-left the trunk as it was. In run 41's final database the core tree has a
-BUFx12f root, 123 first-level branches (106 BUFx12f, 3 BUFx16f and 14
-BUFx24) and 316 leaves (315 BUFx8 and 1 BUFx16f). The fabric tree has a
-BUFx24 root, 5 BUFx24 branches and 35 BUFx12 leaves. In run 41 sign-off's
-clock slew at the typical corner is 58.13 ps against the limit of 60 ps,
-at ``u_bank_ctrl.u_out_queue.g_entry[6].beat[31]``, with none of the 11,408
+left the trunk as it was. In run 44's final database the core tree has a
+BUFx12f root, 123 first-level branches (102 BUFx12f, 2 BUFx16f and 19
+BUFx24) and 316 leaves (280 BUFx8, 13 BUFx10, 6 BUFx12f and 17 BUFx16f).
+The fabric tree has a
+BUFx24 root, 5 BUFx24 branches and 35 BUFx12 leaves. In run 44 sign-off's
+clock slew at the typical corner is 46.99 ps against the limit of 60 ps,
+at ``u_bank_ctrl.s5_forward[80]``, with none of the 11,421
 register clock pins over. Release 1.2 (run 35) read 342.8 and 344.1 ps
 insertion and 72.1 ps skew at the slow corner and 50.21 ps clock slew.
 Release 1.1 (run 23) read 325.1 and 326.8 ps insertion and 47.7 ps skew at
@@ -386,18 +399,18 @@ Each SRAM clock pin is fed by its own clock gate, an ICGx8DC at the pin,
 where release 1.0 had a BUFx16f leaf. There is one gate per data bank and
 per tag array way, and one on each side of each FIFO, 16 in all. The fill
 FIFO's write side and the writeback FIFO's read side are on the fabric
-tree, and the other 14 gates on the core tree. In run 41 the 14 core SRAM
-pins arrive between 283.7 and 321.7 ps and the two fabric ones at 143.9 and
-146.4 ps (``fast``, slow corner), inside their trees' register windows
-(278.5 to 338.2 ps and 134.9 to 155.0 ps).
+tree, and the other 14 gates on the core tree. In run 44 the 14 core SRAM
+pins arrive between 303.6 and 334.2 ps and the two fabric ones at 144.5 and
+146.8 ps (``fast``, slow corner), inside their trees' register windows
+(298.6 to 341.2 ps and 132.4 to 151.7 ps).
 
 The plan asks for every SRAM clock pin inside release 1.0's tree window at
 both corners on the tree database, and in run 40 all 16 are inside there.
-They are also inside it on run 41's final database with extracted parasitics,
-at both corners and in both functional modes. The tag array ways come
-nearest to its early edge, with way 2 at 187.0 ps against 186.7 ps in
-``powersave`` at the fast corner and at 283.7 ps against 277.8 ps in
-``fast`` at the slow corner. In release 1.1 (run 23) the 14 core SRAM pins
+They are also inside it on run 44's final database with extracted parasitics,
+at both corners and in both functional modes. Data bank 7 comes nearest to
+its late edge, at 239.1 ps against 250.2 ps at the fast corner in both
+modes, and the tag array ways stay at least 22.6 ps inside its early edge.
+In release 1.1 (run 23) the 14 core SRAM pins
 arrived between 282.5 and 313.2 ps in ``fast`` at the slow corner, inside
 the window.
 
@@ -412,7 +425,7 @@ What the chip integrator needs to know about these gates:
 The clock report covers the functional modes only. For the port budgets,
 sign-off measures the mean clock arrival at the port registers of each
 clock and the largest distance of a port register from that mean (port
-skew). In run 41, as in run 40:
+skew). In run 44:
 
 .. list-table::
    :header-rows: 1
@@ -425,42 +438,43 @@ skew). In run 41, as in run 40:
      - port skew, worst corner (limit, ps)
    * - ``core_clk`` from ``clk_hi``
      - ``fast``
-     - 281.7
-     - 224.2
-     - 193.7
-     - 29.1 (47.1)
+     - 291.9
+     - 235.0
+     - 205.1
+     - 23.7 (47.1)
    * - ``core_clk`` from ``clk_lo``
      - ``powersave``
-     - 280.3
-     - 223.1
-     - 192.7
-     - 29.1 (67.8)
+     - 292.6
+     - 235.4
+     - 205.3
+     - 23.7 (67.8)
    * - ``fab_clk``
      - ``fast``, ``powersave``
-     - 135.3
-     - 107.1
-     - 92.1
-     - 10.2 (62.5)
+     - 132.8
+     - 104.7
+     - 89.8
+     - 9.8 (62.5)
    * - ``scan_clk``
      - ``shift``
-     - 239.6
-     - 192.0
-     - 166.9
-     - 113.2 (500)
+     - 252.5
+     - 204.2
+     - 178.9
+     - 125.7 (500)
 
-Sign-off also records a figure ``clock_skew_ns``, 153.2 ps in runs 40 and
-41, for which the specification sets no limit. It equals the spread of the
-``scan_clk`` arrivals in ``shift`` at the slow corner over both trees at
-once, which we read from the clock arrivals in run 40's sign-off timing
-table (the 11,393 register clock pins that ``scan_clk`` reaches, of
+Sign-off also records a figure ``clock_skew_ns``, 158.8 ps in run 44
+(153.2 ps in runs 40 and 41), for which the specification sets no limit. It
+equals the spread of the ``scan_clk`` arrivals in ``shift`` at the slow
+corner over both trees at once. Read from the clock arrivals in run 40's
+sign-off timing table (the 11,393 register clock pins that ``scan_clk`` reaches, of
 its 11,408 with the spare flops): from 126.4 ps at the earliest fabric
 register to 279.5 ps at the latest core register. Taken apart, the 720
 fabric registers spread 18.5 ps (126.4 to 144.9 ps) and the 10,673 core
 registers 55.7 ps (223.8 to 279.5 ps). In ``shift`` the core tree carries
 ``scan_clk`` through the switch's test mux, the fabric tree through its
 own, and the two are not balanced against each other. Sign-off's hold in
-``shift`` is +4.1 ps at the fast corner and +18.6 ps at the slow one
-(run 41).
+``shift`` is +1.7 ps at the fast corner and +32.4 ps at the slow one
+(run 44), on a path from the fabric reset synchronizer into the core
+tree's synchronizer of it.
 
 What the chip has to balance:
 
@@ -471,8 +485,8 @@ What the chip has to balance:
   block's mean arrival. Any remaining offset comes out of the neighbour's
   share of the cycle.
 * This holds for both sources and at every corner, since the core's mean
-  arrival falls by about 88 ps from the slow corner to the fast one. The
-  two legs of the switch differ by less than 2 ps.
+  arrival falls by about 87 ps from the slow corner to the fast one. The
+  two legs of the switch differ by less than 1 ps.
 * ``fab_clk`` is balanced in the same way against the AXI4 and AHB-Lite
   partners, with the fabric's mean arrival.
 * In ``shift`` the neighbours shift on ``scan_clk`` and the interface ports
@@ -481,7 +495,7 @@ What the chip has to balance:
 * For the chip's tree, each clock pin of ``hsb`` stands for a sink whose
   latency is the block's mean arrival at its port registers. The insertion
   delay of our clock report bounds the latest register inside the block.
-* These figures are run 41's, from the final database of release 1.3. A
+* These figures are run 44's, from its final database. A
   later run that changes the tree changes them, and the chip's balance has
   to be taken again from it.
 
@@ -668,23 +682,20 @@ captured next to its pin, except the ready inputs of outgoing channels
 490 ps inside the block in ``fast``. Apart from ``core_rst_n`` through that
 synchronizer, no input reaches an output.
 
-With these budgets and extracted parasitics, run 41's worst setup slack in
-``fast`` is +11.0 ps at the slow corner, inside the core
-(``u_bank_ctrl.s7_bank[2]`` to ``wd_in[6]`` of data bank 7, an estimate on
-the macro's typical-only timing view). In ``powersave`` it is +11.3 ps, from
-``axi_arready`` to ``u_cmd_fifo.rd_data[1]``, the read enable of that
-two-clock FIFO; this path missed by 2.9 ps in run 40, before the ECO
-stage's setup margin. The worst output setup slack is +41.7 ps
-(``axi_awaddr[19]``). The worst hold slack is +4.1 ps at the fast corner in
-all three modes (``spare_c036_scan0`` to the scan input of
-``u_front.in_beat[103]``).
+With these budgets and extracted parasitics, run 44's worst setup slack in
+``fast`` is +10.7 ps at the slow corner, inside the core (into
+``u_bank_ctrl.u_out_queue.g_entry[1].beat[92]``). In ``powersave`` it is
++19.9 ps, into ``u_cmd_fifo.rd_data[13]`` of that two-clock FIFO. The worst
+output setup slack in ``fast`` is +27.7 ps (``axi_wdata[10]``, our final
+extraction). The worst hold slack at the fast corner is +10.3 ps in
+``fast`` and ``powersave`` and +1.7 ps in ``shift`` (see Clocks).
 
 Scan
 ----
 
 The block has 16 scan chains, each from ``scan_in[i]`` to ``scan_out[i]``.
 Core and fabric flops are on separate chains, and no chain crosses trees.
-The lengths below were traced by ``scripts/scan_shift.sh`` in run 42's
+The lengths below were traced by ``scripts/scan_shift.sh`` in run 44's
 final database, walking each chain from its input, and they agree with the
 lengths logged when the chains were stitched:
 
@@ -693,10 +704,10 @@ chains                   tree    registers each
 ======================== ======= ==================
 0 to 5, 7 to 9, 11 to 13 core    707
 6, 10, 14                core    706
-15                       fabric  712
+15                       fabric  725
 ======================== ======= ==================
 
-That is 11,314 scan flops, 174 of them spares. The chains are stitched by
+That is 11,327 scan flops, 174 of them spares. The chains are stitched by
 placement and ordered again leaf by leaf once the tree is built. The scan
 flop has only an inverted output, and the data inverts at each hop. The
 reset synchronizers, the flops of the clock switch's legs and the spare
@@ -705,8 +716,8 @@ source clocks) are not scanned, 94 flops in all.
 
 * ``test_mode`` and ``scan_en`` are 0 in function and 1 in ``shift``. In
   ``shift``, ``scan_clk`` at 100 MHz is the only clock on both trees.
-* The shift simulation moves data through all 16 chains clean in 776 shift
-  cycles on run 42's final database.
+* The shift simulation moves data through all 16 chains clean in 789 shift
+  cycles on run 44's final database.
 
 Spare cells
 -----------
@@ -718,8 +729,8 @@ cells and every output open, so they change no port, arc or constraint of
 the views. A chip-level tool must keep them: they are ``dont_touch`` but
 for the flops, whose clock pins sit on the block's trees.
 
-* The spare scan flops are on the 16 chains, which then hold 706 to 712
-  flops each (run 42), and never end one.
+* The spare scan flops are on the 16 chains, which then hold 706 to 725
+  flops each (run 44), and never end one.
 * Each source clock's port buffer also drives two spare flops beside the
   switch, and the core insertion includes their load.
 * ``views/hsb_instances.txt`` holds the count and checksum of every kind of
@@ -734,12 +745,13 @@ Hand-off views
 ``build/hsb/views/``, and ``make signoff`` builds them as well. The LEF
 abstract, the six Liberty files and the three SDC files are also committed
 under ``views/`` (``make copy-views``), where sign-off compares them with
-those just built. The committed copies were made from run 41's final
-database. Its LEF abstract is byte for byte release 1.2's, while the
-Liberty and SDC files and the instance digest are new with the layout.
-Sign-off on run 41 found all ten and the instance digest equal to those
-that the build made, and sign-off in run 42 found them equal to those of
-the second build. The views describe one instance and serve both.
+those just built. The committed copies were made from run 44's final
+database. Its LEF abstract is byte for byte that of releases 1.3 and 1.2,
+while the Liberty and SDC files and the instance digest are new with the
+layout. Sign-off on run 44 found all ten and the instance digest equal to
+those that the build made. For release 1.3, sign-off on run 41 found all ten and the instance digest
+equal to those that the build made, and sign-off in run 42 found them
+equal to those of the second build. The views describe one instance and serve both.
 
 .. list-table::
    :header-rows: 1

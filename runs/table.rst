@@ -64,10 +64,14 @@ run stage reached            NUM_PROCESSES WNS (ps)   TNS     hold      overflow
 40  final, after ECO 2       48            -2.9 (fab) -11.4   +4.1      0          0     74,463 10,798
 41  final, ECO margin (40)   48            +11.0      0       +4.1      0          0     74,463 10,798
 42  final, second build     48            +11.0      0       +4.1      0          0     74,463 10,798
+43  placement                48            +0.2       0       not run   not run    --    69,759 10,161
+43  global route, repaired   48            +17.5      0       +10.0     0          --    --     --
+43  final, after ECO         48            +10.5      0       -7.2 (2)  0          0     --     --
+44  final, ECO hold margin   48            +10.7      0       +1.7 (2)  0          0     75,308 10,913
 === ======================== ============= ========== ======= ========= ========== ===== ====== =============
 
 (1) router violations after the last pass; the kit's DRC deck has not run.
-(2) hold in ``shift``, one endpoint in run 20.
+(2) hold in ``shift``, one endpoint in runs 20 and 43.
 (3) router violations at the iteration reached when the run stopped.
 (4) the ECO's own figures before its route; the run stopped in that route.
 
@@ -115,6 +119,11 @@ same commit beside it with the same instance digest. Both repeat run 32
 own checkouts. Run 38 builds nothing: it reads run 32's databases for the
 cause of the gap between the core insertion at global route and after
 extraction (see its record).
+Run 43 lays out the register access repair from synthesis and missed hold
+in ``shift`` by 7.2 ps on one endpoint; run 44 takes its routed database
+through the ECO stage with a hold margin of 12 ps. Their figures are our
+final extraction's; a dash is a figure that was not read (see their
+record).
 
 Runs 20 and 21 judge release 1.1's clock gates and tree trim before
 routing (see their record). Both were stopped when their machine was shut

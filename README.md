@@ -8,47 +8,61 @@ the LDPC decoder and writes them back, companded to 4 bits, into a 32 KB
 block, `hsb`, in ASAP7 at 1.0625 GHz, with 14 SRAM macros on an L-shaped
 outline and three signoff modes (`fast`, `powersave`, `shift`).
 
-![routed hsb with the spare clusters, release 1.3 (run 41, after its ECO stage)](doc/images/hsb_routed.png)
+![routed hsb with the spare clusters, run 44 (after its ECO stage)](doc/images/hsb_routed.png)
 
 ![placed hsb with the spare clusters in magenta, run 32](doc/images/hsb_spares_placed.png)
 
-The table gives release 1.3 (see Releases): run 41, the layout of the
-repaired RTL with the ECO stage's setup margin, and sign-off on it.
+The table gives run 44 (runs/43), the layout of the register access
+repair with the ECO stage's hold margin, and sign-off on it; it is signed
+off with `--record`, and `--release` has not been run on it (see below).
 
 | target | limit | measured | run (commit) |
 |---|---|---|---|
-| core clock, `fast`, setup | 941.18 ps | WNS +11.0 ps at the slow corner, extracted, into data bank 7 (an estimate on the macro's typical-only view); the fabric port path from `axi_arready` that missed by 2.9 ps in run 40 reads +11.3 ps in `powersave` | runs/41 (`b4ad290`) |
-| core clock, `powersave`, setup | 1356.34 ps | WNS +11.3 ps at the slow corner | runs/41 (`b4ad290`) |
-| hold, all three modes | 0 ps | +4.1 ps at the fast corner in each mode, +15.3 ps at the typical corner | runs/41 (`b4ad290`) |
-| core insertion delay, both functional modes | 350 ps (the plan's split: switch 85, tree 265) | 338.2 ps in `fast`, 336.6 ps in `powersave` (switch 80.9 and 79.3 ps, tree 197.6 to 257.3 ps) at the slow corner; 233.5 and 232.3 ps at the fast corner; extracted, our clock report | runs/41 (`b4ad290`) |
-| core skew, both functional modes | 80 ps | 59.7 ps at the slow corner, 46.1 ps at the fast corner, extracted | runs/41 (`b4ad290`) |
-| fabric insertion and skew | 350 ps, 80 ps | 155.0 ps, 20.1 ps at the slow corner, extracted | runs/41 (`b4ad290`) |
-| SRAM clock pins | inside release 1.0's tree window at both corners, on the tree database (the plan) | all 16 inside on the tree database (run 40) and on the final database, at both corners | runs/41 (`b4ad290`) |
+| core clock, `fast`, setup | 941.18 ps | WNS +10.7 ps at the slow corner, extracted, into the output queue (`g_entry[1].beat[92]`) | runs/43 (`340d40f`) |
+| core clock, `powersave`, setup | 1356.34 ps | WNS +19.9 ps at the slow corner, into the command FIFO's read data | runs/43 (`340d40f`) |
+| hold, all three modes | 0 ps | +10.3 ps in `fast` and `powersave` and +1.7 ps in `shift` at the fast corner | runs/43 (`340d40f`) |
+| core insertion delay, both functional modes | 350 ps (the plan's split: switch 85, tree 265) | 341.2 ps in `fast`, 341.8 ps in `powersave` (switch 80.3 and 80.9 ps, tree 218.3 to 260.9 ps) at the slow corner; 242.5 ps at the fast corner; extracted, our clock report | runs/43 (`340d40f`) |
+| core skew, both functional modes | 80 ps | 42.6 ps at the slow corner, 39.0 ps at the fast corner, extracted | runs/43 (`340d40f`) |
+| fabric insertion and skew | 350 ps, 80 ps | 151.7 ps, 19.3 ps at the slow corner, extracted | runs/43 (`340d40f`) |
+| SRAM clock pins | inside release 1.0's tree window at both corners, on the tree database (the plan) | all 16 inside on the final database, at both corners | runs/43 (`340d40f`) |
 | clock ports | a buffer ahead of every register and gate | every clock port drives one SLVT buffer | runs/17 (`14b3ca9`) |
-| clock slew at the registers | 60 ps at the typical corner (sign-off) | 58.13 ps | runs/41 (`b4ad290`) |
-| slew | 320 ps | no pin over at any corner (worst 284.3 ps at the slow corner) | runs/41 (`b4ad290`) |
-| placed instances | about 67,000 at placement, 75,000 after trees and repairs (the corrected plan; first 50,000) | 69,800 at placement with the spares, 74,463 in the final database, plus taps, fill and 14 macros | runs/40, runs/41 (`b4ad290`) |
-| utilization | 53% at first placement | 53.7% at placement (10,128 um2 of cells and 12,149 um2 of macros in the L's 41,488 um2 core) | runs/40 (`62f2129`) |
-| SLVT share | at most 28% | 3.01% (2,239 of 74,463 cells) | runs/41 (`b4ad290`) |
-| hits at sequential offsets, LLRs per core cycle | at least 32 | 32.00 (2,048 beats in 2,048 cycles, nothing else in flight) | bench `test=workload`, in sign-off of runs/41 (`b4ad290`) |
-| hits at sequential offsets while PREFETCH fills into other sets run, LLRs per core cycle | at least 32 (`bench_fill_hit_llrs_per_cycle`) | 32.00 (1,500 beats in 1,500 cycles while 32 fills run) | bench `test=sched`, in sign-off of runs/41 (`b4ad290`) |
-| hit latency, core cycles | at most 7 | 6, from the `dm_` handshake to the decoder taking the beat | bench `test=workload`, in sign-off of runs/41 (`b4ad290`) |
-| global route overflow | 0 | 0 | runs/40 (`62f2129`) |
-| detailed route violations | 0 | 0 after the detailed route (run 40) and 0 after the ECO's route | runs/41 (`b4ad290`) |
-| DRC | no class of error beyond a stock block's | 0 judged markers; 184,804 in rules that stock blocks break too (118 of 588 windows) | runs/41 (`b4ad290`) |
-| static IR drop per rail | 3% | 1.21% VDD, 1.32% VSS | runs/41 (`b4ad290`) |
-| scan chains | 16 | 16, shifted clean by `scripts/scan_shift.sh` on the final database (776 shift cycles) | runs/42 |
-| rate changes | no lost or reordered beat, no pulse under half a `clk_hi` period | 8 changes under load and the core resets around them pass on the RTL and on the synthesized and final netlists; `tb/rate_probe.sh` on the RTL: shortest pulse 471.0 ps in zero-delay simulation | bench `test=rate`, runs/39, runs/42 (final netlist) |
-| coverage | 90% of lines and of branches | 100% of lines, 99.8% of branches | runs/41 (`b4ad290`) (sign-off) |
-| mutants caught | 26 of 30, 14 of 20 in control logic | 30 of 30, 19 of 20; 108 (the walk owner load) survives in sign-off and is proved equivalent by `tests/walk_owner/prove.sh` | runs/41 (`b4ad290`) (sign-off), runs/05 |
-| power on the hit window (1507 to 3391 ns), typical corner, `fast` | goal 78 mW | 66.49 mW (clock tree 8.24, leakage 1.98); release 1.2 66.29 mW; release 1.0 106.48 mW | runs/41 (`b4ad290`); runs/35 (`cf2273a`); runs/19 (`6dc88be`) |
+| clock slew at the registers | 60 ps at the typical corner (sign-off) | 46.99 ps | runs/43 (`340d40f`) |
+| slew | 320 ps | no pin over at any corner (worst 287.3 ps at the slow corner) | runs/43 (`340d40f`) |
+| placed instances | about 67,000 at placement, 75,000 after trees and repairs (the corrected plan; first 50,000) | 69,759 at placement with the spares, 75,308 in the final database, plus taps, fill and 14 macros | runs/43 (`340d40f`) |
+| utilization | 53% at first placement | 53.8% at placement (10,161 um2 of cells and 12,149 um2 of macros in the L's 41,488 um2 core), 55.6% in the final database | runs/43 (`340d40f`) |
+| SLVT share | at most 28% | 3.35% (2,524 of 75,308 cells) | runs/43 (`340d40f`) |
+| hits at sequential offsets, LLRs per core cycle | at least 32 | 32.00 (2,048 beats in 2,048 cycles, nothing else in flight) | bench `test=workload`, in sign-off of runs/43 (`340d40f`) |
+| hits at sequential offsets while PREFETCH fills into other sets run, LLRs per core cycle | at least 32 (`bench_fill_hit_llrs_per_cycle`) | 32.00 (1,500 beats in 1,500 cycles while 32 fills run) | bench `test=sched`, in sign-off of runs/43 (`340d40f`) |
+| hit latency, core cycles | at most 7 | 6, from the `dm_` handshake to the decoder taking the beat | bench `test=workload`, in sign-off of runs/43 (`340d40f`) |
+| global route overflow | 0 | 0 | runs/43 (`340d40f`) |
+| detailed route violations | 0 | 0 after the detailed route and 0 after the ECO's route | runs/43 (`340d40f`) |
+| DRC | no class of error beyond a stock block's | 0 judged markers; 185,762 in rules that stock blocks break too (118 of 588 windows) | runs/43 (`340d40f`) |
+| static IR drop per rail | 3% | 1.21% VDD, 1.41% VSS | runs/43 (`340d40f`) |
+| scan chains | 16 | 16, shifted clean by `scripts/scan_shift.sh` on the final database (789 shift cycles) | runs/43 (`340d40f`) |
+| rate changes | no lost or reordered beat, no pulse under half a `clk_hi` period | 8 changes under load and the core resets around them pass on the RTL and on the synthesized and final netlists; `tb/rate_probe.sh` on the RTL: shortest pulse 471.0 ps in zero-delay simulation | bench `test=rate`, runs/39, runs/43 (`340d40f`) (final netlist) |
+| coverage | 90% of lines and of branches | 99.8% of lines, 99.5% of branches (the slave's wait for an idle bridge is not reached by the bench) | runs/43 (`340d40f`) (sign-off) |
+| mutants caught | 26 of 30, 14 of 20 in control logic | 30 of 30, 19 of 20; 109 (the walk owner load) survives in sign-off and is proved equivalent by `tests/walk_owner/prove.sh` | runs/43 (`340d40f`) (sign-off), runs/05 |
+| power on the hit window (1507 to 3391 ns), typical corner, `fast` | goal 78 mW | 66.88 mW (clock tree 8.44, leakage 1.98); release 1.3 66.49 mW; release 1.2 66.29 mW; release 1.0 106.48 mW | runs/43 (`340d40f`); runs/41 (`b4ad290`); runs/35 (`cf2273a`); runs/19 (`6dc88be`) |
 | power on the whole workload run | reported, no limit | release 1.1 63.12 mW; release 1.0 102.50 mW; not measured on releases 1.2 and 1.3 | runs/23 (`816dd42`); runs/18 (`6dc88be`) |
-| spare cells | about 2% of the cell area, every logic site within about 15 um of a cluster | 2,061 spares, worst site 14.07 um from a spare over 1,686,962 sites, all as inserted (133 checks pass) | runs/42 |
-| exact rebuild | a repeat build of the release commit matches the instance digest | run 42, a second build: `rebuilt` 11 of 11 against run 41's committed views and digest, the final DEF and netlist byte for byte run 41's, the GDS differing only in time stamps | runs/42 |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS in `make signoff` on a second build (30 checks pass; lock, frozen, antenna and levels not applicable there) and with `--release` in the project checkout; SIGNOFF PASS with `--record` on run 41 | runs/42, runs/41 (`b4ad290`) |
+| spare cells | about 2% of the cell area, every logic site within about 15 um of a cluster | 2,061 spares, worst site 14.07 um from a spare over 1,686,962 sites, all as inserted (133 checks pass) | runs/43 (`340d40f`) |
+| exact rebuild | a repeat build of the release commit matches the instance digest | run 44 was built once and not repeated; `rebuilt` 11 of 11 against its own committed views and digest. Release 1.3's second build (run 42) matched run 41 | runs/43 (`340d40f`), runs/42 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS with `--record` on run 44 (30 checks pass; frozen, antenna, levels and record not applicable); `--release` and `make signoff` not run on it | runs/43 (`340d40f`) |
 
 Figures that involve the SRAM macros rest on their typical-only timing views
 and are estimates.
+
+**The register access repair** (commit `e676a65`, runs/43) mends the core
+register access that follows a short fabric reset. A fabric reset alone no
+longer clears the bridge's request, so the core side finishes a cut access,
+and the AHB slave loads the next access's words and raises its request
+only once the handshake is idle; that access gets wait states until then
+(*Issoudun-HSB interface*, Fabric reset alone). `tests/cfg_reset/next_access.sh`
+runs the whole RTL through 1,512 cases of a cut write and the write after
+it, in `powersave` and in the leg switch of a change to `clk_lo`. It fails
+on release 1.3's RTL (116 runs) and passes on the repaired one. Run 43 laid
+the repair out with release 1.3's flow and missed hold in `shift` by 7.2 ps
+on one endpoint. The ECO stage now repairs hold to a margin of 12 ps
+(commit `340d40f`), and run 44 took run 43's routed database through it.
 
 **Release 1.3** is the repaired RTL (commit `62f2129`, runs/39) laid out
 and signed off. It mends five defects at the ports: a beat taken on the
@@ -143,19 +157,29 @@ of `6dc88be` on the current machine gave its placement figures again
 threads and again at one in run 37 (runs/37); its later stages were not run
 again.
 
+Run 44, the layout of the register access repair, is **signed off** with
+`signoff run signoff/hsb.toml --record` in the project checkout at
+`8be85b5`, which holds its views and instance digest: SIGNOFF PASS (30 checks pass, lock among them; frozen, antenna and levels had nothing to judge), covering `fast`, `powersave` and `shift` at the slow, typical and fast corners, with setup +10.7 ps and hold +1.7 ps.
+Our spare cell, scan shift, clock (with release 1.0's SRAM window), SLVT,
+four-state, clock switch, both register access crossing, rate probe (on
+the final netlist) and floorplan checks pass on its final database
+(runs/43). `signoff run --release` has not been run on it, it was built
+once, and `make signoff` was not run on it, so it is not a numbered
+release; `runs/signoff.csv` holds its figures.
+
 Release 1.3 is **signed off**: SIGNOFF PASS for `hsb` in `fast`, `powersave` and
 `shift` at the slow, typical and fast corners in `make signoff` (run 42),
 with our spare cell, scan shift, clock, SLVT, four-state, clock switch,
 register access crossing, rate probe and floorplan checks passing inside
 it, and with `signoff run signoff/hsb.toml --release` in the project
 checkout on the same build (runs/42). `signoff/pending` is
-empty, and `runs/signoff.csv` holds run 41's figures. Release 1.2 was
+empty. Release 1.2 was
 signed off in the same way at its own commit (run 35).
 
 Open items and known weaknesses:
-- The plan's split of the core insertion holds in release 1.3 only because
-  the ECO stage moves registers that lie far from their leaf clock gate
-  (runs 40 and 41). The tree stage sizes leaf gates by their load count and places
+- The plan's split of the core insertion held in release 1.3 only because
+  the ECO stage moved registers that lie far from their leaf clock gate
+  (runs 40 and 41); in run 44 it moved none (tree up to 260.9 ps). The tree stage sizes leaf gates by their load count and places
   them by their registers' centre, and on run 40's first final database an
   output queue gate with registers up to 60 um away left two of them at
   267.9 ps against 265 ps. The move is judged on the routed parasitics of
@@ -165,44 +189,55 @@ Open items and known weaknesses:
   tried in run 40 moved the trunk branch net above it onto M2 to M5, and its
   other leaves came 9 ps later. The ECO stage therefore changes no cell on a
   trunk net.
-- The bench cannot show the register access crossing's fault at zero delay,
-  so `tests/cfg_reset/run.sh`, a bench of the AHB slave and the bridge with
-  a delay on each word bit, holds that crossing. The main bench's fabric
-  reset case passes with the words cleared as well.
+- The bench cannot show the register access crossing's faults at zero
+  delay, so two benches of our own hold that crossing:
+  `tests/cfg_reset/run.sh`, the AHB slave and the bridge with a delay on
+  each word bit, and `tests/cfg_reset/next_access.sh`, the whole RTL with
+  the write after a short fabric reset. The main bench's fabric reset case
+  passes with the words cleared as well, and it never reaches the slave's
+  wait for an idle bridge (the only two lines that its coverage misses).
+  `next_access.sh` runs with zero delay, judges an ERROR that changes
+  nothing as correct, and cuts only writes, at fixed points of the
+  handshake, in an otherwise idle block.
 - The ECO stage times its repairs on the parasitics of the wires before
   them, and the nets it touches are routed again afterwards. Its setup
-  margin of 10 ps covers the 5.1 ps that one port path moved in run 40;
-  hold repair keeps its margin of 3 ps, and release 1.3's hold is +4.1 ps
-  at the fast corner.
+  margin of 10 ps covers the 5.1 ps that one port path moved in run 40,
+  and its hold margin of 12 ps the 10.2 ps that one `shift` path moved in
+  run 43. That path, from the fabric reset synchronizer to the line
+  engine's synchronizer of it between the two trees, moved by 10.3 ps
+  again in run 44 and is its worst hold endpoint at +1.7 ps (fast corner);
+  why it moves by so much was not found.
 - The metal-only trial's change script does not check that held wires
   leave a spare's pins reachable. Its first pick on run 33's database did
   not, the route left a short with a held net, and the trial was run again
   with that spare excluded (`METAL_EXCLUDE`, runs/34). The trial ran in a
   checkout of `549c4aa` with the change script of `d3a0c4f`, on run 33's
   final database; `make metal-trial` stays in
-  the tree, outside the build and CI, and was not run on release 1.3.
+  the tree, outside the build and CI, and was not run on releases 1.3 and
+  1.4.
 - Every figure through the SRAM macros rests on their typical-only timing
   views and is an estimate, in the Liberty views too.
 - The sign-off's DRC deck ran on 118 of the layout's 588 windows in every
   run; the other windows were not checked.
 - Equivalence leaves `scan_out` unchecked. Between the RTL and the
-  netlist it rests four of 35,742 compare points on random simulation
-  (20,000 cycles, 64 runs): among them two address bits of the AHB slave's
-  access words, which keep no reset since release 1.3, and a bit of the line
-  engine's walk owner.
-- Sign-off's `clock_skew_ns` (153.2 ps in run 41) has no limit. It is the
+  netlist it rests six of 35,783 compare points on random simulation
+  (20,000 cycles): among them the two low address bits of the AHB slave's
+  held address phase and of its access words, which keep no reset, and the
+  line engine's walk owner (run 44).
+- Sign-off's `clock_skew_ns` (158.8 ps in run 44) has no limit. It is the
   spread of `scan_clk` over both trees in `shift`, which are not balanced
   against each other (*Issoudun-HSB integration*, Clocks).
 - The integration SDC names a port register's clock pin as
   `-reference_pin`, so it changes whenever the tree changes.
-- The ECO route learns one blocked pin per try (one retry in run 23).
-- The placed cell count (74,463 in run 41, with 2,061 spares) stays well above the
+- The ECO route learns one blocked pin per try (one retry in run 23, two
+  in runs 43 and 44, out of three allowed).
+- The placed cell count (75,308 in run 44, with 2,061 spares) stays well above the
   requirement's estimate of 50,000; nothing was cut or padded to move it.
 - The power figures are sign-off's at the typical corner in `fast`, with the
   activity of the workload run, whose part up to the end of the power
   window is unchanged; the macros' fixed supply figures (24.4 mW) are the
   specification's and were not measured. Power over the whole workload run
-  was not measured on releases 1.2 and 1.3.
+  was not measured on releases 1.2, 1.3 and 1.4.
 - The GDS of two builds of one commit differs. For release 1.3 (runs 41
   and 42) `scripts/gds_compare.py` read both streams as records: of
   16,229,130 records, only the time stamps of the library and of its 159
@@ -214,8 +249,9 @@ Open items and known weaknesses:
 
 The RTL was frozen at commit `0206cbe` (see *Issoudun-HSB plan*, RTL
 freeze, for the frozen outline) and changed at commit `62f2129` to repair
-five defects at the ports, each with a test that fails on the RTL before it
-(runs/39). A later RTL change needs a reason from a report, a review or a
+five defects at the ports (runs/39) and at commit `e676a65` to repair the
+core register access after a fabric reset (runs/43), each with a test that
+fails on the RTL before it. A later RTL change needs a reason from a report, a review or a
 failing test.
 
 The hand-off views are built by `make views` from the final database into
@@ -224,8 +260,9 @@ the notch free on every layer, Liberty per mode at the slow and fast
 corners, integration SDC per mode, the final netlist and the SPEF. The
 LEF, the Liberty files and the SDC are also committed under `views/`, where
 sign-off compares them with those just built;
-those committed now are run 41's, with its instance digest, and release
-1.2's stand at its commit. *Issoudun-HSB integration* describes them, and *Issoudun-HSB rate
+those committed now are run 44's, with its instance digest (its LEF is
+byte for byte release 1.3's), and those of releases 1.3 and 1.2 stand at
+their commits. *Issoudun-HSB integration* describes them, and *Issoudun-HSB rate
 switch* the rate change sequence.
 
 ## Releases
@@ -237,7 +274,7 @@ switch* the rate change sequence.
 | 1.2 | `cf2273a` | `runs/35-release.rst` (built by run 35, repeated by run 36 with the same instance digest) | spare cells for metal-only fixes: 2,033 cells in 99 clusters within 14.07 um of every logic site, on the chains and trees; an instance digest that `rebuilt` compares with every later build; clock nets above the leaves globally routed on M6 and M7; a metal-only route tried (run 34, not released) |
 | 1.3 | `4492b0a` | `runs/42-release.rst` (built by run 42, the same build as run 41; `--release` on it), `runs/41-setup-margin.rst` | five repairs at the ports (RELEASE order, the tag port's priority for beats, readies gated by the core reset, `core_rate` through a core reset, the register access words kept through a fabric reset), each with a test; the goal `bench_fill_hit_llrs_per_cycle` met (32.00); the ECO stage's register move for the core tree split and its 10 ps setup margin |
 
-Run 40 (`34af977`, `runs/40-repairs-build.rst`), the repaired RTL's first layout, is not a release: it missed setup by 2.9 ps on seven fabric endpoints.
+Run 40 (`34af977`, `runs/40-repairs-build.rst`), the repaired RTL's first layout, is not a release: it missed setup by 2.9 ps on seven fabric endpoints. Run 43 (`e676a65`, `runs/43-access-repair.rst`), the register access repair's first layout, missed hold in `shift` by 7.2 ps on one endpoint. Run 44 (`340d40f`, same record) is signed off with `--record` but has not had `--release`, so it is not yet a release.
 
 ## Layout of the repository
 
