@@ -117,6 +117,7 @@ module hsb
   logic [11:0]                  f_addr;
   logic [31:0]                  f_wdata;
   logic                         f_idle;
+  logic                         f_core_running;
   logic                         f_done;
   logic [31:0]                  f_rdata;
   logic                         f_error;
@@ -367,6 +368,7 @@ module hsb
     .rate_target   (rate_target),
     .rate_request  (rate_request),
     .rate_ack      (rate_ack),
+    .core_running  (f_core_running),
     .fabric_ready  (fabric_ready),
     .axi_error     (axi_error),
     .f_req         (f_req),
@@ -389,6 +391,7 @@ module hsb
     .f_addr   (f_addr),
     .f_wdata  (f_wdata),
     .f_idle   (f_idle),
+    .f_core_running (f_core_running),
     .f_done   (f_done),
     .f_rdata  (f_rdata),
     .f_error  (f_error),

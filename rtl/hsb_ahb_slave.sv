@@ -24,6 +24,7 @@ module hsb_ahb_slave
   output logic        rate_target,
   output logic        rate_request,     // held until rate_ack is seen
   input  logic        rate_ack,         // core level, synchronized here
+  input  logic        core_running,     // the core's reset, synchronized to clk: high once it has ended
 
   // Fabric status and events
   input  logic        fabric_ready,
@@ -67,6 +68,10 @@ module hsb_ahb_slave
   // RATE HANDSHAKE
   // rate_busy covers the whole four-phase handshake and a change that the core starts by itself
   // after a core reset, so a second RATE write is refused until the first has finished.
+  // A fabric reset alone keeps rate_request, since the core may already have taken it and begun
+  // the change. The cut change runs to its end and is answered after the reset, and RATE writes
+  // get ERROR until then. Only a reset of both sides clears the request, which gives it its
+  // value at power-up.
   hsb_sync #(
     .WIDTH  (1),
     .STAGES (2)
@@ -88,7 +93,6 @@ module hsb_ahb_slave
     if (!rst_n) begin
       rate_q <= 1'b0;
       rate_go_q <= 1'b0;
-      rate_request <= 1'b0;
       rate_busy_q <= 1'b0;
     end else begin
       rate_go_q <= rate_write;
@@ -96,11 +100,18 @@ module hsb_ahb_slave
       if (rate_write) begin
         rate_q <= ahb_hwdata[0];
       end
-      if (rate_go_q) begin
-        rate_request <= 1'b1;
-      end else if (rate_ack_seen) begin
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      if (!core_running) begin
         rate_request <= 1'b0;
       end
+    end else if (rate_go_q) begin
+      rate_request <= 1'b1;
+    end else if (rate_ack_seen) begin
+      rate_request <= 1'b0;
     end
   end
 

@@ -8,6 +8,7 @@ module hsb_cfg_bridge (
   input  logic [11:0] f_addr,
   input  logic [31:0] f_wdata,
   output logic        f_idle,       // no handshake open, so new access words may be loaded
+  output logic        f_core_running, // the core's reset, synchronized to f_clk: high once it has ended
   output logic        f_done,
   output logic [31:0] f_rdata,
   output logic        f_error,
@@ -40,6 +41,7 @@ module hsb_cfg_bridge (
   logic error_hold_q;
 
   assign f_idle = ~request_q & ~ack_on_fabric;
+  assign f_core_running = core_running;
 
   always_ff @(posedge f_clk) begin
     if (!f_rst_n && !core_running) begin

@@ -172,7 +172,7 @@ reason = "clock switch request and leg flops, each seen on the other leg or on t
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_cfg_bridge.request_q", "u_cfg_bridge.ack_q", "u_cfg_bridge.event_request_q", "u_cfg_bridge.event_seen_q", "u_ahb_slave.rate_request", "u_ahb_slave.rate_target", "u_rate_ctrl.rate_ack", "u_line_engine.flush_req", "u_axi_master.cmd_rd_clear", "u_axi_master.fabric_ready"]
-reason = "four-phase handshake levels of register accesses, events, rate changes and the flush, each held until the other side answers"
+reason = "levels of four-phase handshakes, the rate target and fabric_ready. The requests and acknowledges of register accesses, rate changes and the flush are held until the other side answers. A fabric reset alone keeps those of the fabric side, and only a reset of both sides clears them. The fabric side of each event handshake follows the request a cycle later and a fabric reset clears it, so an event that the reset cleared from EVENTS can be set again. RATE changes only by a write, which is refused while a change is under way, or by a fabric reset."
 
 [[crossing]]
 scheme = "synchroniser"

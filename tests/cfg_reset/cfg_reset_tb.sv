@@ -78,6 +78,7 @@ module cfg_reset_tb;
   wire  [11:0] f_addr;
   wire  [31:0] f_wdata;
   wire         f_idle;
+  wire         f_core_running;
   wire         f_done;
   wire  [31:0] f_rdata;
   wire         f_error;
@@ -112,6 +113,7 @@ module cfg_reset_tb;
     .rate_target   (rate_target),
     .rate_request  (rate_request),
     .rate_ack      (1'b0),
+    .core_running  (f_core_running),
     .fabric_ready  (1'b1),
     .axi_error     (1'b0),
     .f_req         (f_req),
@@ -142,6 +144,7 @@ module cfg_reset_tb;
     .f_addr   (word_seen[43:32]),
     .f_wdata  (word_seen[31:0]),
     .f_idle   (f_idle),
+    .f_core_running (f_core_running),
     .f_done   (f_done),
     .f_rdata  (f_rdata),
     .f_error  (f_error),
