@@ -10,8 +10,8 @@ set block [ord::get_db_block]
 # writes no database. The extractor re-encodes every wire that it reads,
 # and on a database written after it the router found 1.5 million markers
 # on the kept wires at 30% of its first pass (run 10's ECO). The modes read
-# the same SPEF, in which the nets of the cells that an earlier mode added
-# have no parasitics but their pins' load.
+# this SPEF, in which the nets of the cells that an earlier mode added have
+# no parasitics but their pins' load.
 set spef $::env(RESULTS_DIR)/5_2_route.spef
 if {$mode eq "extract"} {
   if {![file exists $spef] || [file mtime $spef] < [file mtime $::env(RESULTS_DIR)/5_2_route.odb]} {
@@ -22,8 +22,73 @@ if {$mode eq "extract"} {
   }
   exit
 }
+
+# Nets that an earlier mode left without wires
+set unwired [dict create]
+foreach net [$block getNets] {
+  if {[$net getWire] eq "NULL"} {
+    dict set unwired [$net getName] 1
+  }
+}
+
+# An earlier mode's changes leave some nets with other pins than the SPEF
+# gives them, and the incremental global route has removed their wires. In
+# run 44 the fast session moved 17 of the 32 loads of the fabric reset
+# synchronizer's fan-out net behind a new buffer, and the shift session
+# still timed that net on its old wire of 47.1 fF, where the final
+# extraction gave 13.8 fF: its hold path read 16.7 ps, and 1.7 ps after the
+# route. This session therefore reads the SPEF without the nets that have no
+# wires, which are timed on their pins' load alone, as the new nets are.
+proc spef_without {from to names} {
+  set drop [dict create]
+  foreach name $names {
+    dict set drop [string map {\\ {}} $name] 1
+  }
+  set in [open $from r]
+  set out [open $to w]
+  set ids [dict create]
+  set in_map 1
+  set skip 0
+  set dropped 0
+  while {[gets $in line] >= 0} {
+    if {$skip} {
+      if {[string trim $line] eq "*END"} {
+        set skip 0
+      }
+      continue
+    }
+    if {$in_map && [regexp {^(\*[0-9]+) (\S+)$} $line -> id name]} {
+      if {[dict exists $drop [string map {\\ {}} $name]]} {
+        dict set ids $id 1
+      }
+    } elseif {[regexp {^\*D_NET (\S+) } $line -> id]} {
+      set in_map 0
+      if {[dict exists $ids $id] || [dict exists $drop [string map {\\ {}} $id]]} {
+        set skip 1
+        incr dropped
+        continue
+      }
+    }
+    puts $out $line
+  }
+  close $in
+  close $out
+  if {$skip} {
+    error "SPEF $from ends inside a net"
+  }
+  return $dropped
+}
+set session_spef $spef
+if {[dict size $unwired] > 0} {
+  set session_spef $::env(RESULTS_DIR)/5_3_${mode}_input.spef
+  set dropped [spef_without $spef $session_spef [dict keys $unwired]]
+  puts "parasitics: [dict size $unwired] nets without wires, $dropped of them dropped from the SPEF"
+}
 foreach corner {slow fast} {
-  read_spef -corner $corner $spef
+  read_spef -corner $corner $session_spef
+}
+if {$session_spef ne $spef} {
+  file delete $session_spef
 }
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_ROOT)/constraints/hsb_$mode.sdc
@@ -51,13 +116,6 @@ proc slack_line {mode} {
 }
 puts "before: [slack_line $mode]"
 
-# Nets that an earlier mode left without wires
-set unwired [dict create]
-foreach net [$block getNets] {
-  if {[$net getWire] eq "NULL"} {
-    dict set unwired [$net getName] 1
-  }
-}
 
 # REPAIR
 # Cells and their pins' nets are recorded first, so that the changes can be
