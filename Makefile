@@ -36,6 +36,7 @@ signoff: gds views
 	bash tests/clock_switch/run.sh
 	bash tests/cfg_reset/run.sh
 	bash tests/cfg_reset/next_access.sh
+	bash tests/cfg_reset/next_rate.sh
 	bash tb/rate_probe.sh build/hsb/6_final.v
 	FLOORPLAN_ODB=build/hsb/6_final.odb openroad -exit -no_init scripts/check_floorplan.tcl
 

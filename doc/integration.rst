@@ -550,6 +550,12 @@ The order with the link partners (*Issoudun-HSB interface*, Resets):
   out whole or not at all, and the access after the reset gets wait states
   until then and is carried out with its own address and data. No other
   register is written, and the data is never written in part.
+* A RATE write crosses from ``fab_clk`` to ``core_clk`` as a four-phase
+  request, which a fabric reset alone does not clear either. A RATE write
+  cut by the reset after its request has risen starts its change, which
+  runs to its end after the reset, and a RATE write gets an ERROR response
+  from the first edge after the reset until then. Every RATE write answered
+  OKAY starts a change to its own target.
 
 Rate handshake
 --------------

@@ -401,10 +401,14 @@ Fabric reset alone
   transfer started earlier would be lost.
 * The fabric registers return to their reset values. RATE reads 0, but no rate
   change starts, so ``rate_current`` may differ from RATE until it is written.
+  A RATE write whose data phase ended on the last rising edge of ``fab_clk``
+  before ``fab_rst_n`` falls is dropped. One that ended earlier has started
+  its change, which the core begins after the reset if it has not already.
   A change that the core has begun runs to its end, to ``clk_hi`` if the
-  cleared RATE reaches the core before it drives ``core_rate``. Until it
-  ends, STATUS shows ``rate_busy`` and a RATE write gets an ERROR response.
-  ``rate_done`` is set when it ends after the reset.
+  cleared RATE reaches the core before it drives ``core_rate``. From the
+  first edge after the reset until it ends, STATUS shows ``rate_busy`` and a
+  RATE write gets an ERROR response. ``rate_done`` is set when it ends after
+  the reset.
 * A core register access that the reset cuts is either dropped or finished
   by the core with its own write flag, address and data, which the reset
   does not clear. A core register write that the reset cuts is therefore

@@ -81,6 +81,8 @@ step cfg_reset bash tests/cfg_reset/run.sh
 step cfg_reset_fault expect_fail bash tests/cfg_reset/run.sh --clear-words
 step next_access bash tests/cfg_reset/next_access.sh
 step next_access_fault expect_fail bash tests/cfg_reset/next_access.sh --clear-request
+step next_rate bash tests/cfg_reset/next_rate.sh
+step next_rate_fault expect_fail bash tests/cfg_reset/next_rate.sh --clear-rate-request
 step fourstate bash scripts/fourstate.sh
 step fourstate_fault expect_fail bash scripts/fourstate.sh -DFOURSTATE_SKIP_RESET
 step walk_owner bash tests/walk_owner/prove.sh build/walk_owner
