@@ -247,7 +247,8 @@ the reset.
   controller then switches to ``clk_lo``, and only then do the ports open.
 * A fabric reset alone loses the line transfers in flight. The fabric side
   comes out of reset stopped, with ``fabric_ready`` low, but keeps its
-  handshake state. The core side invalidates the lines being filled or
+  handshake state, as do the fabric sides of the register access and rate
+  handshakes. The core side invalidates the lines being filled or
   written back, sets ``fabric_lost``, completes a flush and reissues the fill
   for every beat that waits on one. ``fab_rst_n`` is asserted only together
   with the reset of the AXI and AHB-Lite link partners, so no burst stays open

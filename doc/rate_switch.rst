@@ -40,6 +40,12 @@ Sequence
    is set in EVENTS, ``rate_busy`` clears in STATUS, and ``irq`` rises if
    IRQ_EN bit 0 is set.
 
+A fabric reset alone does not clear the request level, since the core may
+already have taken it. A change that the reset cuts therefore runs to its
+end, and its acknowledge closes the handshake after the reset; only a reset
+of both sides clears the request (*Issoudun-HSB interface*, Fabric reset
+alone).
+
 A write of the current rate runs the hold, drain and resume with no leg
 change. After a core reset the switch returns to ``clk_hi``, and if RATE
 holds 1 the controller changes to ``clk_lo`` as for a write before the ports
