@@ -51,8 +51,14 @@ move and 10 ps setup margin are those of release 1.3, placed again. The
 outline, pins, modes, port budgets and constraints are still those of
 release 1.0, and the LEF abstract is byte for byte that of release 1.3.
 
-The figures in these notes are those of run 44, the repair's layout,
-unless a run is named. Run 44 is signed off with ``--record`` but is not yet
+The rate handshake repair (commit ``f1e5032``) mends the crossing of a RATE
+write in the same way: a fabric reset alone no longer clears the rate
+request (see Resets). Its layout, run 45, had not ended its detailed route
+when these notes were written (runs/45), so no view of it exists yet, and
+the views and figures here are those of the RTL before it.
+
+The figures in these notes are those of run 44, the register access
+repair's layout, unless a run is named. Run 44 is signed off with ``--record`` but is not yet
 a numbered release, since ``--release`` has not been run on it. Run 43 built the repaired RTL with ``make gds views THREADS=7
 VIEW_JOBS=3`` in a clean worktree. Its final database missed hold in
 ``shift`` by 7.2 ps at the fast corner on one path between the two trees,

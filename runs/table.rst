@@ -68,12 +68,17 @@ run stage reached            NUM_PROCESSES WNS (ps)   TNS     hold      overflow
 43  global route, repaired   48            +17.5      0       +10.0     0          --    --     --
 43  final, after ECO         48            +10.5      0       -7.2 (2)  0          0     --     --
 44  final, ECO hold margin   48            +10.7      0       +1.7 (2)  0          0     75,308 10,913
+45  placement                48            -0.4       -0.4    not run   not run    --    69,537 10,147
+45  global route, repaired   48            +14.4      0       +10.0     0          --    --     --
+45  detailed route, stop (5) 48            not run    --      not run   0          1     --     --
 === ======================== ============= ========== ======= ========= ========== ===== ====== =============
 
 (1) router violations after the last pass; the kit's DRC deck has not run.
 (2) hold in ``shift``, one endpoint in runs 20 and 43.
 (3) router violations at the iteration reached when the run stopped.
 (4) the ECO's own figures before its route; the run stopped in that route.
+(5) one violation left from the 20th iteration on; the route had not ended
+    when its record was written (runs/45).
 
 Run 14's and run 17's DRC figures are sign-off's runs of the kit's deck
 (118 of the die's 588 windows): no marker outside the rules that stock

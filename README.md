@@ -15,6 +15,9 @@ outline and three signoff modes (`fast`, `powersave`, `shift`).
 The table gives run 44 (runs/43), the layout of the register access
 repair with the ECO stage's hold margin, and sign-off on it; it is signed
 off with `--record`, and `--release` has not been run on it (see below).
+The RTL has changed since, by the rate handshake repair (commit
+`f1e5032`), and its layout, run 45, is not signed off (runs/45), so no
+layout of the current RTL is signed off and the table is not of it.
 
 | target | limit | measured | run (commit) |
 |---|---|---|---|
@@ -63,6 +66,21 @@ on release 1.3's RTL (116 runs) and passes on the repaired one. Run 43 laid
 the repair out with release 1.3's flow and missed hold in `shift` by 7.2 ps
 on one endpoint. The ECO stage now repairs hold to a margin of 12 ps
 (commit `340d40f`), and run 44 took run 43's routed database through it.
+
+**The rate handshake repair** (commit `f1e5032`, runs/45) mends the RATE
+write that follows a short fabric reset. A fabric reset alone no longer
+clears the AHB slave's rate request, so a change that the reset cuts runs
+to its end and is answered after it, a RATE write gets an ERROR response
+from the first edge after the reset until then, and every RATE write
+answered OKAY starts a change to its own target (*Issoudun-HSB interface*,
+Fabric reset alone). Only a reset of both sides clears the request.
+`tests/cfg_reset/next_rate.sh` runs the whole RTL through 2,304 cases of a
+cut RATE write and the RATE write after it, from both rates; it fails on
+the RTL before the repair (45 runs) and passes on the repaired one. Each
+mode of the ECO stage now reads the SPEF without the nets that an earlier
+mode changed (commit `ac0dcbd`): their old parasitics had hidden about
+15 ps of hold on the `shift` path that moved after the ECO route in runs
+43 and 44.
 
 **Release 1.3** is the repaired RTL (commit `62f2129`, runs/39) laid out
 and signed off. It mends five defects at the ports: a beat taken on the
@@ -167,6 +185,16 @@ the final netlist) and floorplan checks pass on its final database
 once, and `make signoff` was not run on it, so it is not a numbered
 release; `runs/signoff.csv` holds its figures.
 
+The current RTL, with the rate handshake repair, is **not signed off**.
+Its layout, run 45 (`make gds views THREADS=7 VIEW_JOBS=3` at `f1e5032`,
+with the ECO stage of `ac0dcbd`), placed with setup -0.4 ps, met setup
+by 14.4 ps and hold by 10.0 ps at global route with no overflow, and then
+kept one violation in detailed routing from its 20th iteration on; the
+route had not ended when runs/45 was written, and no ECO, final
+database, views or sign-off of it exist. The committed views are still
+run 44's, of the RTL before the repair, so `signoff run` on this commit
+does not judge the current RTL's layout.
+
 Release 1.3 is **signed off**: SIGNOFF PASS for `hsb` in `fast`, `powersave` and
 `shift` at the slow, typical and fast corners in `make signoff` (run 42),
 with our spare cell, scan shift, clock, SLVT, four-state, clock switch,
@@ -199,22 +227,38 @@ Open items and known weaknesses:
   `next_access.sh` runs with zero delay, judges an ERROR that changes
   nothing as correct, and cuts only writes, at fixed points of the
   handshake, in an otherwise idle block.
+- `tests/cfg_reset/next_rate.sh` also runs with zero delay in an idle
+  block, so each drain takes its shortest time, and the neighbours answer
+  at once. It presents a refused write again on the first edge after each
+  ERROR only, and does not look at `rate_done` or `irq`. From `fast` with
+  resets of 1,260 ps or more the core's `rate_busy` reaches the fabric
+  side before the partners' first edge, so those combinations cut the
+  handshake but cannot show the fault; the loss of a later write of 0
+  after a cut change to `clk_lo` is never reached.
+- A fabric reset clears the fabric side of the event handshakes, so an
+  event that the core handed over just before the reset can be set in
+  EVENTS again after it. The crossing waiver's reason says so;
+  *Issoudun-HSB interface* does not, and no test looks at it.
 - The ECO stage times its repairs on the parasitics of the wires before
   them, and the nets it touches are routed again afterwards. Its setup
   margin of 10 ps covers the 5.1 ps that one port path moved in run 40,
   and its hold margin of 12 ps the 10.2 ps that one `shift` path moved in
   run 43. That path, from the fabric reset synchronizer to the line
-  engine's synchronizer of it between the two trees, moved by 10.3 ps
-  again in run 44 and is its worst hold endpoint at +1.7 ps (fast corner);
-  why it moves by so much was not found.
+  engine's synchronizer of it between the two trees, is run 44's worst
+  hold endpoint at +1.7 ps (fast corner). Its fan-out net had lost 17 of
+  its 32 loads to a new buffer in the `fast` session, and the `shift`
+  session still timed it on its old 47.1 fF wire (13.8 fF after the
+  route). The ECO stage now drops such nets from each mode's SPEF
+  (`ac0dcbd`); on run 44's databases its `shift` session then read that
+  hold at -17.9 ps before its repair. No final layout has yet shown the
+  change.
 - The metal-only trial's change script does not check that held wires
   leave a spare's pins reachable. Its first pick on run 33's database did
   not, the route left a short with a held net, and the trial was run again
   with that spare excluded (`METAL_EXCLUDE`, runs/34). The trial ran in a
   checkout of `549c4aa` with the change script of `d3a0c4f`, on run 33's
   final database; `make metal-trial` stays in
-  the tree, outside the build and CI, and was not run on releases 1.3 and
-  1.4.
+  the tree, outside the build and CI, and was not run on any later layout.
 - Every figure through the SRAM macros rests on their typical-only timing
   views and is an estimate, in the Liberty views too.
 - The sign-off's DRC deck ran on 118 of the layout's 588 windows in every
@@ -237,7 +281,7 @@ Open items and known weaknesses:
   activity of the workload run, whose part up to the end of the power
   window is unchanged; the macros' fixed supply figures (24.4 mW) are the
   specification's and were not measured. Power over the whole workload run
-  was not measured on releases 1.2, 1.3 and 1.4.
+  was not measured after release 1.1.
 - The GDS of two builds of one commit differs. For release 1.3 (runs 41
   and 42) `scripts/gds_compare.py` read both streams as records: of
   16,229,130 records, only the time stamps of the library and of its 159
@@ -249,9 +293,10 @@ Open items and known weaknesses:
 
 The RTL was frozen at commit `0206cbe` (see *Issoudun-HSB plan*, RTL
 freeze, for the frozen outline) and changed at commit `62f2129` to repair
-five defects at the ports (runs/39) and at commit `e676a65` to repair the
-core register access after a fabric reset (runs/43), each with a test that
-fails on the RTL before it. A later RTL change needs a reason from a report, a review or a
+five defects at the ports (runs/39), at commit `e676a65` to repair the
+core register access after a fabric reset (runs/43) and at commit
+`f1e5032` to repair the RATE write after a fabric reset (runs/45), each
+with a test that fails on the RTL before it. A later RTL change needs a reason from a report, a review or a
 failing test.
 
 The hand-off views are built by `make views` from the final database into
@@ -274,7 +319,7 @@ switch* the rate change sequence.
 | 1.2 | `cf2273a` | `runs/35-release.rst` (built by run 35, repeated by run 36 with the same instance digest) | spare cells for metal-only fixes: 2,033 cells in 99 clusters within 14.07 um of every logic site, on the chains and trees; an instance digest that `rebuilt` compares with every later build; clock nets above the leaves globally routed on M6 and M7; a metal-only route tried (run 34, not released) |
 | 1.3 | `4492b0a` | `runs/42-release.rst` (built by run 42, the same build as run 41; `--release` on it), `runs/41-setup-margin.rst` | five repairs at the ports (RELEASE order, the tag port's priority for beats, readies gated by the core reset, `core_rate` through a core reset, the register access words kept through a fabric reset), each with a test; the goal `bench_fill_hit_llrs_per_cycle` met (32.00); the ECO stage's register move for the core tree split and its 10 ps setup margin |
 
-Run 40 (`34af977`, `runs/40-repairs-build.rst`), the repaired RTL's first layout, is not a release: it missed setup by 2.9 ps on seven fabric endpoints. Run 43 (`e676a65`, `runs/43-access-repair.rst`), the register access repair's first layout, missed hold in `shift` by 7.2 ps on one endpoint. Run 44 (`340d40f`, same record) is signed off with `--record` but has not had `--release`, so it is not yet a release.
+Run 40 (`34af977`, `runs/40-repairs-build.rst`), the repaired RTL's first layout, is not a release: it missed setup by 2.9 ps on seven fabric endpoints. Run 43 (`e676a65`, `runs/43-access-repair.rst`), the register access repair's first layout, missed hold in `shift` by 7.2 ps on one endpoint. Run 44 (`340d40f`, same record) is signed off with `--record` but has not had `--release`, so it is not a release. Run 45 (`f1e5032` with `ac0dcbd`'s ECO stage, `runs/45-rate-repair.rst`), the rate handshake repair's first layout, had not ended its detailed route.
 
 ## Layout of the repository
 
@@ -299,8 +344,8 @@ Verilator, Icarus Verilog, KLayout, and `rumur` for the models.
 
 | command | what it does |
 |---|---|
-| `make test` | the CI run: sign-off of lock, design, bench, mutants and coverage; our own RTL checks (clock switch, register access crossing, next access after a fabric reset, four-state, walk owner proof, rate probe, power window), each also on a bad input; the flow through placement; the early sign-off on the placed database; the floorplan check; the spare-cell report on the placed database and its fault |
-| `make signoff` | the flow from a clean checkout to GDS, `signoff run signoff/hsb.toml`, and our own spare cell, scan, clock, SLVT, four-state, clock switch, register access crossing, next access, rate probe and floorplan checks |
+| `make test` | the CI run: sign-off of lock, design, bench, mutants and coverage; our own RTL checks (clock switch, register access crossing, next access and next RATE write after a fabric reset, four-state, walk owner proof, rate probe, power window), each also on a bad input; the flow through placement; the early sign-off on the placed database; the floorplan check; the spare-cell report on the placed database and its fault |
+| `make signoff` | the flow from a clean checkout to GDS, `signoff run signoff/hsb.toml`, and our own spare cell, scan, clock, SLVT, four-state, clock switch, register access crossing, next access, next RATE write, rate probe and floorplan checks |
 | `make place` | synthesis, floorplan, power grid, scan, placement into `build/hsb/` |
 | `make cts`, `make route` | clock trees with repairs by mode, global and detailed routing |
 | `make eco`, `make final`, `make gds` | the ECO repairs by mode with a new route if anything changed, the final database with extraction, the GDS |
@@ -318,6 +363,7 @@ Verilator, Icarus Verilog, KLayout, and `rumur` for the models.
 | `make model` | Murphi models (outside CI) |
 | `tests/clock_switch/run.sh` | the clock switch bench |
 | `tests/cfg_reset/run.sh` | the register access crossing of the AHB slave and the bridge, with a delay on each word bit, cut by a fabric reset; `--clear-words` must report wrong writes |
+| `tests/cfg_reset/next_rate.sh` | the whole RTL with a RATE write cut by a fabric reset, from `fast` and from `powersave`, and the next RATE write at each of the first three edges after it, presented again after each ERROR (2,304 runs); `--clear-rate-request` builds a slave whose fabric reset clears its rate request, and must report lost RATE writes |
 | `tests/cfg_reset/next_access.sh` | the whole RTL with a core register write cut by a fabric reset and the next write at each of the first three edges after it, in `powersave` and in a leg switch (1,512 runs); `--clear-request` builds a bridge whose fabric reset clears its request, and must report lost or misdirected writes |
 | `scripts/fourstate.sh` | four-state Icarus run after reset |
 | `bash tests/walk_owner/prove.sh [dir]` | equivalence proof of the line engine against mutant 108 (the walk owner load), with a wrong change that must be refuted |
