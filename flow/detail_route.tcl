@@ -15,12 +15,8 @@ global_connect
 check_placement -verbose
 
 # DETAILED ROUTE
-# The route ends after its 30th iteration. In run 45 it came to one
-# violation at its 20th iteration and kept it through every later one up to
-# its 53rd, whose stubborn-tile passes took from 7 minutes to more than half
-# an hour each, without a change. A
-# violation left at the end is written to the DRC report, whose nets the ECO
-# route frees and routes again.
+# The route ends after its 30th iteration. A violation that is left then is
+# written to the DRC report, whose nets the ECO route frees and routes again.
 set_routing_layers -signal M2-M7 -clock M6-M7
 detailed_route \
   -droute_end_iter 30 \
