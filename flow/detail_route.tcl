@@ -15,11 +15,12 @@ global_connect
 check_placement -verbose
 
 # DETAILED ROUTE
-# The route ends after its 20th iteration. A violation that is left then is
+# The route ends after 21 iterations, which its log numbers 0th to 20th.
+# A violation that is left then is
 # written to the DRC report, whose nets the ECO route frees and routes again.
 set_routing_layers -signal M2-M7 -clock M6-M7
 detailed_route \
-  -droute_end_iter 20 \
+  -droute_end_iter 21 \
   -output_drc $::env(RESULTS_DIR)/reports/5_2_route_drc.rpt \
   -output_maze $::env(RESULTS_DIR)/logs/5_2_maze.log \
   -verbose 1
