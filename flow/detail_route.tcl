@@ -16,8 +16,8 @@ check_placement -verbose
 
 # DETAILED ROUTE
 # The route ends after 21 iterations, which its log numbers 0th to 20th.
-# A violation that is left then is
-# written to the DRC report, whose nets the ECO route frees and routes again.
+# A violation that is left then is written to the DRC report, whose nets the
+# ECO route frees and routes again.
 set_routing_layers -signal M2-M7 -clock M6-M7
 detailed_route \
   -droute_end_iter 21 \
