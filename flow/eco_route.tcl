@@ -29,16 +29,21 @@ foreach file {5_3_eco_nets.txt 5_3_eco_retry.txt} {
   close $log
 }
 
-# A marker that the first route left (run 14: one M2 spacing marker between
-# a net and a data bank) is routed again with the ECO's nets.
+# A signal net with a marker that the first route left is routed again
+# with the ECO's nets. A supply net of such a marker keeps its stripes and
+# rails, which the router does not draw; the signal net moves away from it.
 set markers 0
 set report [open $::env(RESULTS_DIR)/reports/5_2_route_drc.rpt]
 foreach {match name} [regexp -all -inline {net:(\S+)} [read $report]] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
   dict set names $name 1
   incr markers
 }
 close $report
-puts "eco: $markers nets with a marker of the first route"
+puts "eco: $markers signal nets with a marker of the first route"
 set routed 0
 set gone 0
 set unguided {}
