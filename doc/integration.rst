@@ -13,66 +13,30 @@ Coordinates are in microns, in the block's own frame (R0), with the origin at
 the southwest corner of the die and the notch to the northeast. Each
 measured figure below names the run that made it.
 
-Release 1.1 recovered power. It put a clock gate at every SRAM clock pin
-and downsized the clock tree's leaves and first-level branches whose sinks
-are early. The outline, pins, modes, port budgets and constraints are those
-of release 1.0.
+The block carries, in the order they came: clock gates at every SRAM clock
+pin and a trimmed clock tree (release 1.1); spare cells in the base layers
+for a later metal-only change, and the clock nets above the leaves globally
+routed on M6 and M7 (release 1.2, see Spare cells); five repairs at the
+ports and an ECO stage that moves far registers next to their leaf clock
+driver (release 1.3); and the repairs of the core register access and of
+the RATE write after a short fabric reset, in which a fabric reset alone
+no longer clears the request of either handshake (see Resets). The
+outline, pins, modes, port budgets and constraints are those of release
+1.0, and the LEF abstract is byte for byte that of every release.
 
-Release 1.2 adds spare cells in the base layers, so that a later fix can be
-made by a metal-only change (see Spare cells), and has the global router
-put the clock nets above the leaves on M6 and M7. It keeps release 1.1's
-clock gates and tree trim, and its outline, pins, modes, port budgets and
-constraints are still those of release 1.0.
-
-Release 1.3 repairs five faults at the ports, each of which fails a bench
-case on release 1.2's RTL in run 39 (runs/39): the order of a beat taken on
-the edge after a RELEASE, sequential hits stalled by the line engine's tag
-accesses, ``dm_ready`` and ``sch_ready`` on the first edge of a core reset,
-``core_rate`` in a core reset during a move to ``clk_lo``, and the words of
-a core register access in a fabric reset. The block is laid out again from
-synthesis with release 1.2's flow, except for the ECO stage. It moves each
-register within 5 ps of the plan's 265 ps core tree that lies more than
-25 um from its leaf clock driver next to that driver, and it repairs setup
-to a margin of 10 ps, since the nets that it touches are routed again after
-its repairs. The spare cells, clock gates, tree trim and clock layers are
-those of release 1.2, placed again. The outline, pins, modes, port budgets
-and constraints are still those of release 1.0, and the LEF abstract is
-byte for byte that of release 1.2.
-
-The register access repair (commit ``e676a65``) mends the crossing of a core register
-access from ``fab_clk`` to ``core_clk``. A fabric reset alone no longer
-clears the request, so an access that the reset cuts is finished by the
-core side, or dropped if it had not reached the bridge (see Resets). The
-block is laid out again from synthesis with release 1.3's flow, except for
-the ECO stage, which now also repairs hold to a margin of 12 ps, because
-the nets that it touches are routed again after its repairs. The spare
-cells, clock gates, tree trim, clock layers, and the ECO stage's register
-move and 10 ps setup margin are those of release 1.3, placed again. The
-outline, pins, modes, port budgets and constraints are still those of
-release 1.0, and the LEF abstract is byte for byte that of release 1.3.
-
-The rate handshake repair (commit ``f1e5032``) mends the crossing of a RATE
-write in the same way: a fabric reset alone no longer clears the rate
-request (see Resets). Its layout, run 45, had not ended its detailed route
-when these notes were written (runs/45), so no view of it exists yet, and
-the views and figures here are those of the RTL before it.
-
-The figures in these notes are those of run 44, the register access
-repair's layout, unless a run is named. Run 44 is signed off with ``--record`` but is not yet
-a numbered release, since ``--release`` has not been run on it. Run 43 built the repaired RTL with ``make gds views THREADS=7
-VIEW_JOBS=3`` in a clean worktree. Its final database missed hold in
-``shift`` by 7.2 ps at the fast corner on one path between the two trees,
-from the fabric reset synchronizer into the line engine's synchronizer of
-that reset, because the ECO stage repaired hold on the wires from before
-its own route. Run 44 took run 43's routed database through the ECO stage
-with the hold margin, and ``signoff run signoff/hsb.toml --record`` on its
-final database gave SIGNOFF PASS, covering ``fast``, ``powersave`` and
-``shift`` at the slow, typical and fast corners. Our clock report, scan
-shift, spare report and SLVT count on run 44's final database pass.
-Release 1.3's figures stay in runs/41 and runs/42 and at its commit,
-``4492b0a``. Release 1.2's figures stay in runs/35 and runs/36 and at its
-commit, ``cf2273a``. Release 1.1's figures stay in runs/23 and at its commit,
-``84fa7f4``. Release 1.0's figures are those of run 17 (runs/17, runs/18).
+The figures in these notes are those of run 44 (runs/43), unless a run is
+named: the layout of RTL ``e676a65``, signed off with ``signoff run
+signoff/hsb.toml --record`` (SIGNOFF PASS, covering ``fast``,
+``powersave`` and ``shift`` at the slow, typical and fast corners), whose
+views are the committed ones. It is not a numbered release, since
+``--release`` has not been run on it. Run 44 lacks the rate handshake
+repair (commit ``f1e5032``): in it a RATE write right after a short fabric
+reset that cut another RATE write is answered OKAY and never carried out.
+The layout of the current RTL, run 46 (runs/46), has no final database,
+views or sign-off yet. The figures of release 1.3 stand in runs/41 and
+runs/42 and at its commit, ``4492b0a``; those of releases 1.2, 1.1 and 1.0
+in runs/35, runs/23 and runs/17 and at ``cf2273a``, ``84fa7f4`` and
+``6dc88be``.
 
 Outline and notch
 -----------------

@@ -63,7 +63,7 @@ run stage reached            NUM_PROCESSES WNS (ps)   TNS     hold      overflow
 40  placement                48            -0.2       -0.6    not run   not run    --    69,800 10,128
 40  final, after ECO 2       48            -2.9 (fab) -11.4   +4.1      0          0     74,463 10,798
 41  final, ECO margin (40)   48            +11.0      0       +4.1      0          0     74,463 10,798
-42  final, second build     48            +11.0      0       +4.1      0          0     74,463 10,798
+42  final, second build      48            +11.0      0       +4.1      0          0     74,463 10,798
 43  placement                48            +0.2       0       not run   not run    --    69,759 10,161
 43  global route, repaired   48            +17.5      0       +10.0     0          --    --     --
 43  final, after ECO         48            +10.5      0       -7.2 (2)  0          0     --     --
@@ -71,6 +71,11 @@ run stage reached            NUM_PROCESSES WNS (ps)   TNS     hold      overflow
 45  placement                48            -0.4       -0.4    not run   not run    --    69,537 10,147
 45  global route, repaired   48            +14.4      0       +10.0     0          --    --     --
 45  detailed route, stop (5) 48            not run    --      not run   0          1     --     --
+46  placement                48            -0.4       -0.4    not run   not run    --    69,537 10,147
+46  global route, repaired   48            +14.4      0       +10.0     0          --    --     --
+46  detailed route (6)       48            not run    --      not run   0          1     --     --
+46  ECO modes, stop (4)      48            +10.2      0       +12.0     0          --    --     --
+47  global route, repaired   48            +14.4      0       +10.0     0          --    --     --
 === ======================== ============= ========== ======= ========= ========== ===== ====== =============
 
 (1) router violations after the last pass; the kit's DRC deck has not run.
@@ -79,6 +84,8 @@ run stage reached            NUM_PROCESSES WNS (ps)   TNS     hold      overflow
 (4) the ECO's own figures before its route; the run stopped in that route.
 (5) one violation left from the 20th iteration on; the route had not ended
     when its record was written (runs/45).
+(6) 21 iterations by ``-droute_end_iter 21``; one M4 spacing marker
+    between a signal net and ``VDD`` (see its record).
 
 Run 14's and run 17's DRC figures are sign-off's runs of the kit's deck
 (118 of the die's 588 windows): no marker outside the rules that stock
@@ -124,6 +131,9 @@ same commit beside it with the same instance digest. Both repeat run 32
 own checkouts. Run 38 builds nothing: it reads run 32's databases for the
 cause of the gap between the core insertion at global route and after
 extraction (see its record).
+Runs 46 and 47 lay out the rate handshake repair again from synthesis at
+7 and 8 threads; both repeat run 45 up to global route, run 47 was stopped
+in its detailed route, and run 46 in its ECO route (see their record).
 Run 43 lays out the register access repair from synthesis and missed hold
 in ``shift`` by 7.2 ps on one endpoint; run 44 takes its routed database
 through the ECO stage with a hold margin of 12 ps. Their figures are our
