@@ -102,7 +102,7 @@ try   ended    result
 ===== ======== ===================================================
 
 The run was stopped at about 06:05, with the third try in its first
-iteration. Landing ends the run, so run 46 has no ECO database, final
+iteration, so run 46 has no ECO database, final
 database, GDS, views or sign-off, and the committed views are still run
 44's. What is left:
 
